@@ -1,0 +1,295 @@
+Floorplan and budgets
+=====================
+
+Both levels are drawn by the scripts in ``flow/``, which find every macro, slice and port by query. The slice is
+hardened once and placed four times at the top, R0 for S0 and mirrored (MY) for S1 to S3. Sizes below are in um
+and times in ps. Figures from placement use ideal clocks and rest on typical-only macro views, so they are
+estimates.
+
+Slice outline
+-------------
+
+The slice is square, and its side is set from the first synthesis so that cells and macros fill 52% of the core.
+A core margin of 1.08 um (four rows) on every side leaves room for the edge pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Cells at synthesis
+     - 13,825 cells, 1,658 um2
+     - ``build/vpu_slice/reports/synth_stat.txt``, ``MUL_LANES`` = 8
+   * - Bank macros
+     - 4 x 8.36 x 33.6 = 1,124 um2
+     - kit LEF
+   * - Core for 52%
+     - (1,658 + 1,124) / 0.52 = 5,350 um2, side 73.1
+     -
+   * - Outline
+     - 75.6 x 75.6 (280 rows), core 73.44 x 73.44
+     - ``side`` in ``flow/vpu_slice/setup.tcl``
+   * - Utilization at synthesis
+     - 51.6%
+     - ``scripts/check_floorplan.tcl`` holds it within 2 points
+
+The plan expected about 85 um for 22,000 cells. The slice came out near 13,800 cells, so it is 75.6 um. The
+outline is set again, with this table, whenever the check above fails after an RTL change.
+
+Slice macros and keep-outs
+--------------------------
+
+The four banks stand in two columns at the back (west) edge, copy 0 (source A) at the edge and copy 1 beside it,
+bank 0 below bank 1. Both columns are mirrored (MY), so that all pins face east towards the lanes and the front
+edge. Between the columns a 10 um channel carries the first column's address, write and byte-select logic. The
+column pair is centred in height with a 1.08 um gap between the banks.
+
+- Macro halo 2 um on every side. The rows are cut back to the halo, so no cell is placed in it.
+- Taps every 25 um in each row, and an endcap at both ends of every row segment, so the short rows beside the
+  macros have taps as well (the kit allows 30 um).
+
+Slice pins
+----------
+
+The slice is drawn with its front edge east. All own ports and the spine side of every feedthrough are on the
+front edge, and the far side of every feedthrough is on the back (west) edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Count
+   * - ``ctl_in``, ``src_out``, ``opd_in``, ``res_out``, ``wr_in``, ``clk``, ``rst_n``, ``slice_id``, ``scan_*``
+     - front (east)
+     - M4
+     - 467
+   * - ``ft_ctl_in``, ``ft_src_out``, ``ft_opd_in``, ``ft_res_out``, ``ft_wr_in``
+     - front (east)
+     - M6
+     - 453
+   * - ``ft_ctl_out``, ``ft_src_in``, ``ft_opd_out``, ``ft_res_in``, ``ft_wr_out``
+     - back (west)
+     - M6
+     - 453
+
+From south to north the buses are ``wr``, ``res``, ``src``, the clock, reset, strap and scan ports, ``opd`` and
+``ctl``. Bit k of a feedthrough sits on one M6 track at both edges, so it runs straight across the slice, and the
+own port of bit k sits on the nearest M4 track beside it. Seen across the S2 to S3 channel, ``ft_ctl_out[k]`` of S2
+therefore faces ``ctl_in[k]`` of S3. M6 tracks under the slice's M6 straps are left free of pins.
+
+Slice power grid
+----------------
+
+The grid is the kit's M1 and M2 rails under M5 and M6 straps at a 5.4 um pitch, with the M6 straps as the block's
+supply pins. Over each bank, M5 straps at 1.8 um (three times the stock density) join the macro's M4 supply rails.
+The top reaches the slice's M6 straps from M7.
+
+Slice port budgets
+------------------
+
+Every slice to spine hop is flop to flop in one cycle. Port delays count from the mean clock arrival, as the
+specification asks, and are split between the slice and the top as below. The far slice S3 sets them, since its
+traffic crosses S2 on the feedthroughs. Inside the slice, ``ctl_in`` and ``opd_in`` are sampled by port
+registers, ``src_out`` and ``res_out`` leave port registers, and ``wr_in`` runs to the macro write pins with no
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+     - Time left inside the slice
+   * - ``ctl_in``, ``opd_in``
+     - 650
+     -
+     - 320, pin to port register
+   * - ``wr_in``
+     - 500
+     -
+     - 470, pin to macro write pins (setup 50 ps)
+   * - ``src_out``, ``res_out``
+     -
+     - 700
+     - 270, clock to pin
+   * - ``ft_ctl_in`` to ``ft_ctl_out``, ``ft_opd_in`` to ``ft_opd_out``, ``ft_wr_in`` to ``ft_wr_out``
+     - 250
+     - 550
+     - 170, front to back across the slice
+   * - ``ft_src_in`` to ``ft_src_out``, ``ft_res_in`` to ``ft_res_out``
+     - 350
+     - 450
+     - 170, back to front across the slice
+   * - ``rst_n``, ``slice_id``, ``scan_in``, ``scan_out``
+     - 500
+     - 500
+     -
+
+Minimum delays are 0. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF, and 30 ps of setup
+uncertainty is taken from each figure in the last column. The budgets close at the top as follows:
+
+- Spine to S3. The spine register and its wire reach S2's front edge by 250, the feedthrough leaves S2's back edge
+  by 450, and the 10 um channel brings it to S3's front edge well inside 650 (``ctl_in``, ``opd_in``) or 500
+  (``wr_in``).
+- S3 to the spine. ``src_out`` and ``res_out`` leave S3 by 300, reach S2's back edge by 350 and its front edge by
+  550. The spine then has 420 for its wire and the register's setup.
+- S0, S1 and S2 reach the spine directly from their front edges, with the same figures and more margin.
+
+Top outline
+-----------
+
+The top is an L with the north-east corner cut out for the scalar core and its instruction cache. Slice corners
+are on multiples of 8.64 um in y, so that the slices' M4 and M6 pins land on the top's tracks, and on the site grid
+in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Slice side s
+     - 75.6
+     - slice outline
+   * - Spine width p
+     - 39.96
+     - 740 sites
+   * - Channel S2 to S3
+     - 10.044
+     - 186 sites
+   * - Channel S1 to S2
+     - 10.8
+     - S1 at y = 86.4, a multiple of 8.64
+   * - South-west region height h
+     - 101.52
+     - two staging buffers of 46.8 with 1.08 halos need 95.8, plan minimum 96
+   * - Outer strips (S0 west, S3 east)
+     - 4.32
+     - 3.24 of rows after the 1.08 halo
+   * - Strip between S1 and the notch
+     - 10.044
+     - command and response routes, S1's back-edge tie cells
+   * - Outline
+     - 285.444 x 187.92 less the notch
+     - width 2 x 4.32 + 3s + p + 10.044, height 112.32 + s
+   * - Notch
+     - x from 205.524, y from 86.4
+     - 79.92 x 101.52
+   * - Core area
+     - 45,527 um2
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left corner
+     - Orientation
+     - Front edge
+   * - ``u_slice0`` (S0)
+     - (4.32, 112.32)
+     - R0
+     - east, on the spine
+   * - ``u_slice1`` (S1)
+     - (119.88, 86.4)
+     - MY
+     - west, on the spine
+   * - ``u_slice2`` (S2)
+     - (119.88, 0)
+     - MY
+     - west, on the spine
+   * - ``u_slice3`` (S3)
+     - (205.524, 0)
+     - MY
+     - west, on S2's back edge
+   * - staging buffers A and B
+     - (45.59, 1.1) and (45.59, 48.96)
+     - MY
+     - pins east, facing the spine
+   * - command queue macro
+     - (95.72, 158.88)
+     - MY
+     - north end of the spine, pins east
+
+Because h is larger than s, S0 sits 26 um higher than S1. The top rows above S1 (25.9 um tall) and in the strips
+hold top logic and repeaters. The bottom row is removed and the row under the notch's south edge is cut back to the
+notch, since their VSS rail would lie on the outline, where pdngen drops its vias.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pitch
+   * - ``cmd_*``
+     - notch south edge, from the inner corner eastwards
+     - M5
+     - 0.192
+   * - ``rsp_*``
+     - notch west edge, from the inner corner northwards
+     - M4
+     - 0.192
+   * - ``m_axi_*``
+     - south edge of the south-west region, from x = 1
+     - M5
+     - 0.096
+   * - ``s_axil_*``, ``ctrl_rst_n``
+     - west edge, from y = 30
+     - M4
+     - 0.192
+   * - ``clk``, ``rst_n``, ``ctrl_clk_en``, ``scan_*``
+     - south edge under the spine
+     - M5
+     - 0.192
+
+Top power grid
+--------------
+
+M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 at 10.8 um in the top regions, and M8 and M9 straps 2.0 um
+wide at 21.6 um over the whole block. Over each slice a macro grid puts M7 straps at 5.4 um, which join the
+slice's M6 straps below and M8 above. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.34 x 0.08 and
+0.114, since pdngen's own arrays break the kit's cut spacing. The staging buffers and the command queue take
+their M4 rails up to the M5 straps.
+
+Scan
+----
+
+Every flop is mapped to ``DFFHQN`` in synthesis and swapped for the ``SDFH`` of the same drive and flavour before
+placement, with ``SE`` on ``scan_en``. After global placement the flops are cut into four equal bands by height,
+one chain a band, and each band is walked in 5 um columns of alternating direction. The tie cells that drove
+``scan_out`` in the RTL are removed. ``SDFH`` has only ``QN``, so each chain inverts at every flop.
+
+Flow
+----
+
+The flow is plain Yosys and OpenROAD, one script a stage in ``flow/lib`` and the block's own files in
+``flow/vpu_slice`` and ``flow/bluster_vpu``. Each stage writes one file in ``build/NAME/``: ``1_synth.v``,
+``2_floorplan.odb``, ``3_pdn.odb``, ``4_place.odb`` and ``5_cts.odb``. A stage reruns when the content of one of its
+inputs changes, and of ``setup.tcl`` only the sections up to that stage count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make synth-slice``, ``make synth-top``
+     - synthesis at 1000 ps, flops mapped to ``DFFHQN``, cells counted in ``reports/synth_stat.txt``
+   * - ``make place-slice``, ``make place-top``
+     - floorplan, scan swap, power grid, global placement, scan stitching, repair, detailed placement
+   * - ``make cts-slice``
+     - clock tree and repair with propagated clocks
+   * - ``make abstract-slice``
+     - LEF and one Liberty view a corner (SS, TT, FF) from the slice after its clock tree
+   * - ``make check-slice``, ``make check-top``
+     - ``scripts/check_floorplan.tcl`` on the placed database
+
+The flow stops on an endpoint that ``check_setup`` finds unconstrained, a pattern in an SDC that matches nothing,
+a macro that overlaps another or leaves the core, and a supply pin or grid shape that is not connected. Runs use 8
+threads.

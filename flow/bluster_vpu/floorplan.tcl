@@ -1,0 +1,79 @@
+# OUTLINE
+# An L: the north-east corner is left to the scalar core and its instruction cache.
+set slice [expr {[[[ord::get_db] findMaster vpu_slice] getWidth] / 1000.0}]
+set slice_x [list $outer_strip [expr {$outer_strip + $slice + $spine}] \
+  [expr {$outer_strip + $slice + $spine}] [expr {$outer_strip + 2 * $slice + $spine + $channel_x}]]
+set slice_y [list [expr {$south_west + $channel_y}] [expr {$slice + $channel_y}] 0 0]
+set width [expr {[lindex $slice_x 3] + $slice + $outer_strip}]
+set height [expr {[lindex $slice_y 0] + $slice}]
+set notch_x [expr {[lindex $slice_x 1] + $slice + $notch_strip}]
+set notch_y [lindex $slice_y 1]
+set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+initialize_floorplan -site $site -die_area $outline -core_area $outline
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The rows along the south edges would have their VSS rail on the outline, where pdngen drops its vias. The row
+# under the notch is cut back to the notch's west edge.
+set notch_dbu [expr {round($notch_y * 1000)}]
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0} {
+    odb::dbRow_destroy $row
+  } elseif {[$box yMax] == $notch_dbu} {
+    set sites [expr {round($notch_x / 0.054)}]
+    odb::dbRow_create [ord::get_db_block] [$row getName] [$row getSite] [$box xMin] [$box yMin] \
+      [$row getOrient] HORIZONTAL $sites [$row getSpacing]
+    odb::dbRow_destroy $row
+  }
+}
+
+# MACROS BY MASTER
+proc instances_of {master} {
+  lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] eq $master ? [$inst getName] : [continue]}
+  }]
+}
+
+# SLICES
+# S0 faces east, the others face west towards the spine. S3 reaches it through the feedthroughs of S2.
+foreach name [instances_of vpu_slice] x $slice_x y $slice_y orientation {R0 MY MY MY} {
+  place_macro -macro_name $name -orientation $orientation -location [list $x $y]
+}
+
+# STAGING BUFFERS
+# Stacked at the spine side of the south-west region, with their pins facing the spine.
+set buffer_x [expr {$outer_strip + $slice - $macro_halo - 33.25}]
+foreach name [instances_of fakeram7_64x256] y [list $macro_halo [expr {2 * $macro_halo + 46.8}]] {
+  place_macro -macro_name $name -orientation MY -location [list $buffer_x $y]
+}
+
+# COMMAND QUEUE
+# At the north end of the spine, clear of the rotator core at mid height.
+set spine_x [expr {$outer_strip + $slice}]
+place_macro -macro_name [instances_of fakeregfile_64x64] -orientation MY \
+  -location [list [expr {$spine_x + ($spine - 8.36) / 2}] [expr {$height - $macro_halo - 28.0}]]
+
+# PINS
+# Pins follow each other along an edge at a fixed step from a start on the track grid. A pin's centre sits half
+# its length inside the outline.
+proc place_edge_pins {patterns layer x y step_x step_y} {
+  set size [expr {$step_x != 0 ? {0.024 0.256} : {0.256 0.024}}]
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [get_ports $pattern]] {
+      place_pin -pin_name [get_full_name $port] -layer $layer -location [list $x $y] -pin_size $size
+      set x [expr {$x + $step_x}]
+      set y [expr {$y + $step_y}]
+    }
+  }
+}
+
+# Command pins on the notch's south edge and response pins on its west edge, both from the inner corner
+place_edge_pins {cmd_*} M5 [expr {$notch_x + 1.02}] [expr {$notch_y - 0.128}] 0.192 0
+place_edge_pins {rsp_*} M4 [expr {$notch_x - 0.128}] [expr {$notch_y + 1.02}] 0 0.192
+
+# AXI4 on the south edge and AXI4-Lite on the west edge of the south-west region
+place_edge_pins {m_axi_*} M5 1.02 0.128 0.096 0
+place_edge_pins {s_axil_* ctrl_rst_n} M4 0.128 30.012 0 0.192
+
+# Clock, reset and scan on the south edge of the spine
+place_edge_pins {clk rst_n ctrl_clk_en scan_en scan_mode scan_in* scan_out*} M5 [expr {$spine_x + 1.02}] 0.128 0.192 0

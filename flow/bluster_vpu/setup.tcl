@@ -1,0 +1,28 @@
+# SYNTHESIS
+set top bluster_vpu
+set rtl_files [concat rtl/vpu_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/vpu_pkg.sv]]
+set blackboxes {vpu_slice}   ;# hardened, placed from its own abstract
+set clock_period 1000
+set abc_flavors {L R SL}
+
+# FLOORPLAN
+set routing_layers M2-M7
+set supply_layer M9
+set block_lefs {build/vpu_slice/vpu_slice.lef}
+set block_libs {build/vpu_slice/vpu_slice_CORNER.lib}
+set spine 39.96          ;# um, 740 sites
+set channel_x 10.044     ;# S2 to S3, 186 sites
+set channel_y 10.8       ;# S1 to S2, which keeps slice pins on the M4 and M6 tracks
+set south_west 101.52    ;# holds the two staging buffers, at least 96
+set outer_strip 4.32     ;# top rows beside S0 and S3, 3.24 um after the halo
+set notch_strip 10.044   ;# top rows between S1 and the notch
+set placed_utilization_max 70.0
+set macro_halo 1.08
+
+# PLACEMENT
+set scan_chains 4
+set place_density 0.62
+# Routability mode never settled on the spine (see runs/), so the top is placed for timing alone.
+set place_modes {-timing_driven}
+set cell_padding 1      ;# sites
+set setup_margin 20     ;# ps

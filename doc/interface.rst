@@ -28,7 +28,9 @@ Clocks and resets
      - AXI4 link reset, synchronous to ``clk``, active low. It must be asserted only when the L2 side of the AXI4
        port is reset as well, for example at power-on.
    * - ``scan_en``, ``scan_mode``
-     - Test controls. Both must be 0 in functional operation.
+     - Test controls. Both must be 0 in functional operation. While ``scan_mode`` is 1 no memory (scratchpad,
+       command queue, staging buffers) is read or written, so the scratchpad keeps its contents. The rest of the
+       engine's state is not defined after ``scan_mode`` has been 1, until the next core reset.
 
 Every reset is sampled by a register at the first edge, so the logic sees it one edge later. We say that a
 domain *is in reset* in every cycle that follows an edge at which its reset input was sampled low. The first cycle
@@ -69,6 +71,9 @@ L2 is not reset with the core, so the AXI4 manager keeps its link state through 
 - The manager counts the R beats, W beats and B responses still owed for every AR and AW that was accepted or
   offered. After the core reset it accepts and discards owed R beats and B responses, and it completes an open
   write burst with beats of WSTRB = 0 and WLAST on the last beat.
+- A W beat offered before the core reset keeps its strobes until its handshake. The beats of that burst offered
+  from the second edge after the reset on have WSTRB = 0. The first beat of the next burst carries its own
+  strobes, whenever WREADY comes.
 - No new AR or AW is offered until all three counts are zero.
 
 The counts are cleared only by ``m_axi_rst_n``. A core reset together with a control reset still keeps them.
@@ -329,7 +334,8 @@ AXI4-Lite registers
 
 The subordinate takes one read and one write at a time. A write needs AW and W, which may come in either order or
 together. Byte strobes apply to SCRATCH and are ignored elsewhere. An address that is not in the table gets
-SLVERR, a read of it returns 0, and a write to it does nothing. Address bits 1:0 are ignored. A read and a write
+SLVERR, a read of it returns 0, and a write to it does nothing. A write to a read-only register gets OKAY and does
+nothing. Address bits 1:0 are ignored. A read and a write
 accepted at the same edge are both carried out, and the read returns the value before the write.
 
 .. list-table::

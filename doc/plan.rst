@@ -201,7 +201,8 @@ DMA rows. A staging row waiting for a scratchpad write takes the nearest free sl
 vector group can ever want. After waiting ``DMA_AGE`` cycles it reserves the first free slot at least 10 edges
 ahead instead, and a vector group that then wants that slot waits (DR-5). A DMA read uses the read path on a
 cycle with no vector issue. After waiting ``DMA_AGE`` cycles it takes the next issue cycle. The rotated read
-data leaves the RO registers 5 edges after issue, and the DMA writes it into a staging buffer at the next edge.
+data leaves the RO registers 5 edges after issue, and the DMA writes it into a staging buffer at the next edge. A DMA row
+therefore waits at most ``DMA_AGE`` + ``SLOTS`` cycles for the scratchpad, whatever the vector traffic.
 
 Commands, dispatch and responses
 --------------------------------

@@ -310,6 +310,9 @@ module vpu_slice
   end
 
   // CHECKS
+  // Five to seven multiplier lanes would still take two passes and buy no rate.
+  initial assert (MUL_LANES == 4 || MUL_LANES == 8);
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(op_alu && mul_write));

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. They worked
 concrete cases through it and kept the faults they could show. A second reading of the plan added the cases
-R2-1 to R2-5. The plan was changed for every finding. The last column names the bench run (``test=NAME`` in
+R2-1 to R2-5, and implementation added IM-1. The plan was changed for every finding. The last column names the bench run (``test=NAME`` in
 ``design.json``) or the flow run that covers the case.
 
 .. list-table::
@@ -141,3 +141,9 @@ R2-1 to R2-5. The plan was changed for every finding. The last column names the 
      - The bus carries the two source addresses (39 bits in all), and each slice finds its own rows and selects
        from its strap. The write bus is unchanged, since it has no slice register.
      - every bench run
+   * - IM-1
+     - The top's own logic has 4,502 flops at the first synthesis, so four chains of at most 1,000 flops cannot
+       hold them.
+     - medium
+     - The top has six chains of its own, and ``scan_in`` and ``scan_out`` grow from 20 to 22 bits.
+     - floorplan check of the placed top (``scripts/check_floorplan.tcl``)

@@ -230,3 +230,13 @@ an AXI4-side access to the same buffer in the same cycle.
 
 Bursts hold at most 16 beats and end at 256-byte boundaries. The AXI4 manager keeps its channel registers and the
 drain counts on the link reset alone, as ``doc/interface.rst`` states.
+
+Scan
+----
+
+Scan is full and every chain holds at most 1,000 flops. Each slice has four chains, and the top has six of its
+own, because the top's own logic came out of the first synthesis with 4,502 flops, more than four chains can hold.
+``scan_in`` and ``scan_out`` of the top are 22 bits wide: chains 0 to 5 are the top's own and chains 6 + 4k to
+9 + 4k are those of slice k. The chains are stitched by placement in the flow (``flow/lib/scan_stitch.tcl``),
+since ASAP7 has no scan flop with an asynchronous reset and the stock scan commands do not serve here. The RTL
+declares every scan port and ties the top's own ``scan_out`` bits low until then.

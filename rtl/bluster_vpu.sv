@@ -68,13 +68,13 @@ module bluster_vpu
   input  logic          s_axil_rready,
 
   // SCAN
-  // Chains 0 to 3 are the top's own, 4 + 4k to 7 + 4k those of slice k.
+  // Chains 0 to 5 are the top's own, 6 + 4k to 9 + 4k those of slice k.
   input  logic          scan_en,
   input  logic          scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [19:0]   scan_in,        // chains 0 to 3 are stitched after synthesis
+  input  logic [21:0]   scan_in,        // chains 0 to 5 are stitched after synthesis
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [19:0]   scan_out
+  output logic [21:0]   scan_out
 );
 
   // CONTROL CLOCK
@@ -427,8 +427,8 @@ module bluster_vpu
   logic [63:0]      slice3_res;
   logic [WR_W-1:0]  slice3_wr;
 
-  // The flow stitches the top's own chains 0 to 3 after synthesis.
-  assign scan_out[3:0] = '0;
+  // The flow stitches the top's own chains 0 to 5 after synthesis.
+  assign scan_out[5:0] = '0;
 
   /* verilator lint_off PINCONNECTEMPTY */
   vpu_slice u_slice0 (
@@ -437,8 +437,8 @@ module bluster_vpu
     .slice_id   (2'd0),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4]),
+    .scan_in    (scan_in[9:6]),
+    .scan_out   (scan_out[9:6]),
     .ctl_in     (iss_ctl[0]),
     .src_out    (src_in[0]),
     .opd_in     (opd_out[0]),
@@ -462,8 +462,8 @@ module bluster_vpu
     .slice_id   (2'd1),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8]),
+    .scan_in    (scan_in[13:10]),
+    .scan_out   (scan_out[13:10]),
     .ctl_in     (iss_ctl[1]),
     .src_out    (src_in[1]),
     .opd_in     (opd_out[1]),
@@ -487,8 +487,8 @@ module bluster_vpu
     .slice_id   (2'd2),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12]),
+    .scan_in    (scan_in[17:14]),
+    .scan_out   (scan_out[17:14]),
     .ctl_in     (iss_ctl[2]),
     .src_out    (src_in[2]),
     .opd_in     (opd_out[2]),
@@ -512,8 +512,8 @@ module bluster_vpu
     .slice_id   (2'd3),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16]),
+    .scan_in    (scan_in[21:18]),
+    .scan_out   (scan_out[21:18]),
     .ctl_in     (slice3_ctl),
     .src_out    (slice3_src),
     .opd_in     (slice3_opd),

@@ -12,7 +12,7 @@ package vpu_pkg;
   localparam int QUEUE_DEPTH = 64;
   localparam int RSP_DEPTH   = 16;
   localparam int TAG_W       = 4;    // response buffer entry
-  localparam int SCAN_CHAINS = 4;    // per slice, and for the top's own logic
+  localparam int SCAN_CHAINS = 4;    // per slice; the top's own logic has six
 
   // LATENCIES
   // Edges from the issue register to the macro write, and the depth of the write slot table.

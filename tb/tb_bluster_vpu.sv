@@ -74,8 +74,8 @@ module tb_bluster_vpu;
 
   logic          scan_en;
   logic          scan_mode;
-  logic [19:0]   scan_in;
-  logic [19:0]   scan_out;
+  logic [21:0]   scan_in;
+  logic [21:0]   scan_out;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID         = 12'h000;

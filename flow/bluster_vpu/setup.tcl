@@ -20,7 +20,7 @@ set placed_utilization_max 70.0
 set macro_halo 1.08
 
 # PLACEMENT
-set scan_chains 4
+set scan_chains 6
 set place_density 0.62
 # Routability mode never settled on the spine (see runs/), so the top is placed for timing alone.
 set place_modes {-timing_driven}

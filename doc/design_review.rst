@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. They worked
 concrete cases through it and kept the faults they could show. A second reading of the plan added the cases
-R2-1 to R2-5, and implementation added IM-1. The plan was changed for every finding. The last column names the bench run (``test=NAME`` in
-``design.json``) or the flow run that covers the case.
+R2-1 to R2-5, and the implementation added IM-1 and IM-2. The plan was changed for every finding. The last
+column names the bench run (``test=NAME`` in ``design.json``) or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -134,14 +134,14 @@ R2-1 to R2-5, and implementation added IM-1. The plan was changed for every find
      - medium
      - ``MUL_LANES`` is 4 or 8 only. The package rejects other values.
      - locked goal ``dot_rate_margin`` from test=workload
-   * - R2-6
+   * - IM-1
      - The plan's control bus to each slice carried bank rows and byte selects (about 50 bits), and the
        ``slice_id`` strap had no use.
      - low
      - The bus carries the two source addresses (39 bits in all), and each slice finds its own rows and selects
        from its strap. The write bus is unchanged, since it has no slice register.
      - every bench run
-   * - IM-1
+   * - IM-2
      - The top's own logic has 4,502 flops at the first synthesis, so four chains of at most 1,000 flops cannot
        hold them.
      - medium

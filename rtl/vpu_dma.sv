@@ -308,8 +308,13 @@ module vpu_dma
       beats_left_q <= beats_left_q - 10'd1;
   end
 
+  // Reset as well, since w_last reaches m_axi_wlast while the engine is idle.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!rst_n) begin
+      beat_addr_q <= '0;
+      half_q      <= 1'b0;
+    end
+    else if (accept) begin
       beat_addr_q <= cmd_l2[7:4];
       half_q      <= 1'b0;
     end

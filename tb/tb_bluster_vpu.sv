@@ -111,7 +111,6 @@ module tb_bluster_vpu;
 
   // DESIGN
   assign scan_en = 1'b0;
-  assign scan_mode = 1'b0;
   assign scan_in = '0;
 
   bluster_vpu dut (.*);
@@ -170,6 +169,7 @@ module tb_bluster_vpu;
   owed_t     owed [$];
   owed_t     answered [$];          // responses taken, cleared by the runs that time them
   bit        hold_commands;
+  bit        skip_model;            // transfers left out of the model
   bit        rsp_hold;
   int        rsp_ready_percent;
   longint    sent;                  // commands transferred since the core reset
@@ -191,6 +191,7 @@ module tb_bluster_vpu;
     errors = 0;
     model = new();
     hold_commands = 1'b0;
+    skip_model = 1'b0;
     rsp_hold = 1'b0;
     rsp_ready_percent = 100;
     sent = 0;
@@ -257,7 +258,7 @@ module tb_bluster_vpu;
 
       if (transfer) begin
         bit [31:0] response;
-        if (model.execute(offered, response))
+        if (!skip_model && model.execute(offered, response))
           owed.push_back('{data: response, op: command_op(offered), index: sent, transfer_cycle: cycle,
                            seen_cycle: -1});
         if (first_transfer_cycle < 0)
@@ -554,6 +555,7 @@ module tb_bluster_vpu;
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     m_axi_rst_n = 1'b1;
+    scan_mode = 1'b0;
     cycle_limit = 100000;
     if (!$value$plusargs("test=%s", test))
       test = "alu";

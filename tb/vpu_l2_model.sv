@@ -222,6 +222,16 @@ module vpu_l2_model
     return count;
   endfunction
 
+  // W beats still owed to the drain
+  function automatic int drain_beats_owed();
+    int count = 0;
+    foreach (writes[index])
+      if (writes[index].pre_reset)
+        count += writes[index].beats - writes[index].done;
+    count += int'(aw_waiting && aw_pre_reset);
+    return count;
+  endfunction
+
   function automatic void clear_figures();
     beats_read = 0;
     beats_written = 0;

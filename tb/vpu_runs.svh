@@ -473,6 +473,32 @@
     end
   endtask
 
+  task automatic wait_drain_beats(int limit = 5000);
+    int waited = 0;
+    while (l2.drain_beats_owed() != 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("link drain W beats not taken");
+        return;
+      end
+    end
+  endtask
+
+  // W beat held at the port
+  task automatic wait_w_offered(int edges, int limit = 5000);
+    int waited = 0;
+    int offered_edges = 0;
+    while (offered_edges < edges) begin
+      @(posedge clk);
+      settle();
+      offered_edges = (m_axi_wvalid === 1'b1) ? offered_edges + 1 : 0;
+      if (++waited > limit) begin
+        fail("no W beat offered");
+        return;
+      end
+    end
+  endtask
+
   // Middle of a DMA burst
   task automatic wait_mid_burst(bit write, int limit = 20000);
     int waited = 0;
@@ -554,6 +580,65 @@
     core_reset_with_command(2, 1'b0);
     sync();
     expect_idle_registers();
+    check_spm();
+
+    // Next burst stalled after the drain
+    // B stays held until the drain beats are taken, so the link still drains when WREADY falls. The first
+    // beat of the next DMA_OUT then waits at the port with WREADY low.
+    load_spm(0, SPM_UNITS);
+    send_dma(OP_DMA_OUT, 'h0800, 128, fresh_l2(2048), 1'b1);
+    wait_mid_burst(1'b1);
+    l2.hold_w = 1'b1;
+    l2.hold_aw = 1'b1;
+    l2.hold_b = 1'b1;
+    repeat (6) @(posedge clk);
+    core_reset_with_command(3, 1'b1);
+    l2.hold_w = 1'b0;
+    l2.hold_aw = 1'b0;
+    wait_drain_beats();
+    l2.hold_w = 1'b1;
+    l2.hold_b = 1'b0;
+    wait_link_drained();
+    forget_dma_figures();
+    load_spm(0, SPM_UNITS);
+    send_dma(OP_DMA_OUT, spm_address(), 24, fresh_l2(384), 1'b1);
+    wait_w_offered(5);
+    l2.hold_w = 1'b0;
+    check_spm();
+
+    // Long resets in vector traffic
+    // A destination 25 to 31 bytes into a row puts bytes of every slice in both rows of each full group.
+    for (int trial = 0; trial < 4; trial++) begin
+      load_spm(0, SPM_UNITS);
+      for (int index = 0; index < 12; index++)
+        send_vector(ALU_OPS[pick(0, 14)], 2'(pick(0, 3)), 'h800 + 32 * pick(0, 31) + pick(25, 31),
+                    'h1000 + pick(0, 'hBFF), 'h1000 + pick(0, 'hBFF), pick(200, 600));
+      repeat (pick(20, 120)) @(posedge clk);
+      core_reset(20);
+      sync();
+      check_spm();
+    end
+
+    // Scan mode during vector writes
+    // Every write of the command falls inside the window, so the command is left out of the model. Outputs
+    // are not judged from the window to the core reset, since the engine's state is not defined there.
+    load_spm(0, SPM_UNITS);
+    skip_model = 1'b1;
+    marked_transfer_cycle = -1;
+    send_vector(OP_ADD, W8, 'h0345, 'h1203, 'h0A11, 300);
+    while (marked_transfer_cycle < 0) begin
+      @(posedge clk);
+      settle();
+    end
+    skip_model = 1'b0;
+    @(posedge clk);
+    settle();
+    core_known = 1'b0;
+    scan_mode = 1'b1;
+    repeat (40) @(posedge clk);
+    settle();
+    scan_mode = 1'b0;
+    core_reset(3);
     check_spm();
   endtask
 

@@ -262,17 +262,82 @@ Scan
 ----
 
 Every flop is mapped to ``DFFHQN`` in synthesis and swapped for the ``SDFH`` of the same drive and flavour before
-placement, with ``SE`` on ``scan_en``. After global placement the flops are cut into four equal bands by height,
-one chain a band, and each band is walked in 5 um columns of alternating direction. The tie cells that drove
-``scan_out`` in the RTL are removed. ``SDFH`` has only ``QN``, so each chain inverts at every flop.
+placement, with ``SE`` on ``scan_en``. After global placement the flops are cut into equal bands by height, one
+chain a band (four in the slice, six at the top), and each band is walked in 5 um columns of alternating direction.
+The tie cells that drove ``scan_out`` in the RTL are removed. ``SDFH`` has only ``QN``, so each chain inverts at every flop.
+
+Clock tree
+----------
+
+Each level has one tree from ``clk``, built by ``clock_tree_synthesis`` from LVT ``BUFx4``, ``BUFx8`` and
+``BUFx12`` with sink clustering. Tree wires are estimated on M5 (19 ohm/um, against the kit's 51), and clock nets
+are routed on M4 to M6 in the slice and M4 to M7 at the top. The functional clock gates stay on the tree, and the
+tree builder balances their registers against the ungated ones.
+
+- Memory clock pins are taken off ``clk`` before the tree is built and joined afterwards to the nearest leaf net of
+  the ungated register tree. Left on ``clk``, the tree builder gives them a tree of their own that reaches them well
+  before the registers.
+- At the top, the slices' clock pins stay on the tree builder's macro tree, which allows for the slice's own
+  insertion delay from its Liberty view.
+- The tree builder puts a chain of delay buffers ahead of the control clock gate at the top, which clocks the
+  ``clk_ctrl`` registers about 360 ps after the core registers at SS. The flow moves the gate up that chain to the
+  net where its registers come nearest the mean arrival of ``clk``, and removes the buffers left without a load.
+- The SDC is read again once the tree is built, so that port budgets count from the registers' mean arrival.
+
+Hold is repaired with a margin of 10 ps at SS and FF. Inside the slice this covers the 4 to 6 ps by which hold
+reads worse in flat timing. Most slice hold buffers sit on ``wr_in``, which runs to the bank write pins with no
+register and a minimum input delay of 0, against the banks' 50 ps hold time. With both corners loaded in one
+session, ``clk_ctrl`` takes the slow corner's latency up to its gate at the fast corner too, and shows hold misses
+of several hundred ps that do not exist. The top therefore repairs at SS through global routing, then hold at FF
+in a session of its own, then setup at SS again without removing buffers.
+
+Routing
+-------
+
+Global routing uses the levels' routing layers (M2 to M6 and M2 to M7) with the capacity reductions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Reduction
+     - Reason
+   * - ``vpu_slice``
+     - M2 to M4
+     - 0.15
+     - pin access on the lower layers
+   * - ``vpu_slice``
+     - M5 and M6
+     - 0.05
+     - over the banks only M5 and M6 are free, and M6 carries every feedthrough and the first column's pins across
+       the second column
+   * - ``bluster_vpu``
+     - M2 to M7
+     - 0.25
+     - kit default
+
+After detailed routing, filler cells are placed, the design is extracted with the kit's OpenRCX rules, and the
+GDS is merged from the routed DEF, the kit's cell GDS and, at the top, the slice's own GDS. The kit ships no
+layout for the fakeram and fakeregfile macros, so their cells stay empty in the GDS.
+
+Slice views
+-----------
+
+The slice's LEF and its Liberty views for SS, TT and FF are written from the routed slice with its extracted
+parasitics, one corner a session, from a copy of the SDC without ``set_driving_cell``. Written with several corners
+loaded, the fast view would take the slow clock-to-output, and with the port driver in the SDC every arc would
+carry the driver's delay. The TT session also reports the worst clock pin slew of the slice's registers, which
+the specification holds to 60 ps.
 
 Flow
 ----
 
 The flow is plain Yosys and OpenROAD, one script a stage in ``flow/lib`` and the block's own files in
-``flow/vpu_slice`` and ``flow/bluster_vpu``. Each stage writes one file in ``build/NAME/``: ``1_synth.v``,
-``2_floorplan.odb``, ``3_pdn.odb``, ``4_place.odb`` and ``5_cts.odb``. A stage reruns when the content of one of its
-inputs changes, and of ``setup.tcl`` only the sections up to that stage count.
+``flow/vpu_slice`` and ``flow/bluster_vpu``. Each stage writes one database in ``build/NAME/``: ``1_synth.v``,
+``2_floorplan.odb``, ``3_pdn.odb``, ``4_place.odb``, ``5_cts.odb``, ``6_1_grt.odb``, ``6_2_route.odb`` and
+``6_final.odb``. A stage reruns when the content of one of its inputs changes, and of ``setup.tcl`` only the
+sections up to that stage count.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +348,17 @@ inputs changes, and of ``setup.tcl`` only the sections up to that stage count.
      - synthesis at 1000 ps, flops mapped to ``DFFHQN``, cells counted in ``reports/synth_stat.txt``
    * - ``make place-slice``, ``make place-top``
      - floorplan, scan swap, power grid, global placement, scan stitching, repair, detailed placement
-   * - ``make cts-slice``
-     - clock tree and repair with propagated clocks
-   * - ``make abstract-slice``
-     - LEF and one Liberty view a corner (SS, TT, FF) from the slice after its clock tree
+   * - ``make cts-slice``, ``make cts-top``
+     - clock tree, memory clock pins, repair of setup and hold with propagated clocks
+   * - ``make route-slice``, ``make route-top``
+     - global routing with repair, then detailed routing
+   * - ``make final-slice``
+     - filler cells, ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``, timing
+       reports at SS and FF, and the slice's LEF and Liberty views
+   * - ``make final-top``
+     - the same for the top, with the slice's GDS merged in
+   * - ``make layout``
+     - both levels to GDS, and ``runs/vpu_slice.png`` and ``runs/bluster_vpu.png``
    * - ``make check-slice``, ``make check-top``
      - ``scripts/check_floorplan.tcl`` on the placed database
 

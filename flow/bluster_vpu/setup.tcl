@@ -26,3 +26,17 @@ set place_density 0.62
 set place_modes {-timing_driven}
 set cell_padding 1      ;# sites
 set setup_margin 20     ;# ps
+
+# CLOCK TREE
+set clock_layers M4-M7
+set hold_margin 10      ;# ps
+# With both corners in one session, clk_ctrl takes the slow corner's latency up to its gate at the fast corner
+# too, which shows hold misses of 400 ps that do not exist. A stage that asks for both repairs at SS alone, and
+# after global routing hold is fixed at FF and setup at SS, each in a session of its own.
+if {[info exists corners]} {
+  set corners {SS}
+}
+
+# ROUTING
+set route_adjustments {M2-M7 0.25}
+set block_gds {build/vpu_slice/6_final.gds}

@@ -1,5 +1,5 @@
 source flow/lib/open.tcl
-read_db $build_dir/5_cts.odb
+read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 
 # CONSTRAINTS
@@ -11,8 +11,14 @@ set channel [open $build_dir/abstract.sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $channel
 read_constraints $build_dir/abstract.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
+
+# CLOCK SLEW
+# Sign-off holds the register clock pins to 60 ps at TT, a limit that the tree builder does not know.
+if {$corner eq "TT"} {
+  set slews [lmap pin [all_registers -clock_pins] {get_property $pin slew_max}]
+  puts [format "clock slew TT %.1f ps" [tcl::mathfunc::max {*}$slews]]
+}
 
 # VIEWS
 write_timing_model -library_name ${block}_$corner -cell_name $block $build_dir/${block}_$corner.lib

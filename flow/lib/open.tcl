@@ -17,14 +17,29 @@ foreach macro $macro_masters {
 foreach lef $block_lefs {
   read_lef $lef
 }
-foreach lib $lib_files($corner) {
-  read_liberty $lib
+# A stage that repairs hold names its corners before this file, and the others get the one corner.
+if {![info exists corners]} {
+  set corners [list $corner]
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+define_corners {*}$corners
+foreach scene $corners {
+  foreach lib $lib_files($scene) {
+    read_liberty -corner $scene $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $scene $lib_dir/$macro.lib
+  }
+  foreach lib $block_libs {
+    read_liberty -corner $scene [string map [list CORNER $scene] $lib]
+  }
 }
-foreach lib $block_libs {
-  read_liberty [string map [list CORNER $corner] $lib]
+
+# SLACK BY CORNER
+proc report_slack {} {
+  foreach scene $::corners {
+    puts [format "slack %s setup %.1f hold %.1f" $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  report_tns -digits 1
 }
 
 # STRICT CONSTRAINTS

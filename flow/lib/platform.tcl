@@ -37,5 +37,6 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer {BUFx2_ASAP7_75t_L A Y}
 set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set abc_load 3.898   ;# fF, four BUFx2 inputs
 set tap_distance 25   ;# um, the kit allows 30 from any cell

@@ -44,26 +44,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # The RTL ties scan_out low, and synthesis may have put a port buffer behind the tie cell. Both go once the
-  # chain drives the port; a tie cell shared with other nets stays.
+  # The tie cells behind scan_out went before placement (scan_swap.tcl).
   set scan_out [$design findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
-  if {$tied ne "NULL"} {
-    $scan_out disconnect
-  }
-  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set driver [[lindex [$tied getITerms] 0] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match TIE* $master]} {
-      set input NULL
-    } elseif {[string match BUF* $master]} {
-      set input [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $tied
-    set tied $input
+  if {[$scan_out getNet] ne "NULL"} {
+    error "scan_out\[$chain\] is still driven by [[$scan_out getNet] getName]"
   }
   $scan_out connect $previous
   puts "scan: chain $chain has [llength $walk] flops"

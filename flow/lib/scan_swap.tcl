@@ -37,3 +37,39 @@ foreach inst [$design getInsts] {
     error "[$inst getName] ($master_name) has no scan twin"
   }
 }
+
+# TIED SCAN OUTPUTS
+# The RTL ties the own chains' scan_out low, and synthesis may have put a port buffer behind the tie cell. Both
+# go here, because a buffer destroyed after timing-driven placement crashes repair_design. A port driven by
+# anything else, such as a slice's chain, is left alone.
+set removed 0
+foreach port [$design getBTerms] {
+  set net [$port getNet]
+  if {![string match {scan_out*} [$port getName]] || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  set cells [list $driver]
+  set nets [list $net]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} {
+      continue
+    }
+    set driver [[$input getFirstOutput] getInst]
+    lappend cells $driver
+    lappend nets $input
+  }
+  if {![string match TIE* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $port disconnect
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach dead $nets {
+    odb::dbNet_destroy $dead
+  }
+  incr removed
+}
+puts "scan: tie cells taken off $removed scan outputs"

@@ -28,3 +28,13 @@ set place_density 0.62
 set place_modes {-timing_driven -routability_driven}
 set cell_padding 1      ;# sites
 set setup_margin 20     ;# ps
+
+# CLOCK TREE
+set clock_layers M4-M6
+set hold_margin 10      ;# ps, since hold inside a block reads 4 to 6 ps worse in flat timing
+
+# ROUTING
+# Over the bank columns only M5 and M6 are free, and M6 carries every feedthrough and the first column's
+# pins across the second. Those layers are derated little, since they have no pin access there.
+set route_adjustments {M2-M4 0.15 M5-M6 0.05}
+set block_gds {}

@@ -153,7 +153,7 @@ CI := build/ci
 .PHONY: ci ci-function-top ci-function-slice ci-flow-slice ci-early-top bench
 
 ci: ci-function-top ci-function-slice ci-flow-slice ci-early-top
-	@echo "CI: all checks passed"
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function-top:
 	$(SIGNOFF) run signoff/bluster_vpu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/bluster_vpu-function

@@ -240,3 +240,41 @@ own, because the top's own logic came out of the first synthesis with 4,502 flop
 9 + 4k are those of slice k. The chains are stitched by placement in the flow (``flow/lib/scan_stitch.tcl``),
 since ASAP7 has no scan flop with an asynchronous reset and the stock scan commands do not serve here. The RTL
 declares every scan port and ties the top's own ``scan_out`` bits low until then.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells at synthesis
+     - Flops
+     - Macros
+   * - ``vpu_slice``
+     - 22,000
+     - 13,825
+     - 826
+     - 4
+   * - ``bluster_vpu``, own logic
+     - 17,000
+     - 29,435
+     - 4,502
+     - 3
+   * - all
+     - about 105,000
+     - 84,735
+     -
+     - 19
+
+The counts are from the flow's synthesis at commit 5ef5146 (``build/NAME/reports/synth_stat.txt``). A generic
+synthesis of the slice gave 14,740 cells at ``MUL_LANES`` = 8 and 10,923 at 4, so 8 comes nearest the planned
+22,000 and was chosen. The slice is still 37% under the plan, because its lanes, multipliers and port registers
+need no more, and no logic is added to reach a size. The slice outline follows from 52% utilization and is 75.6
+um square instead of about 85 um (``doc/floorplan.rst``).
+
+The top's own logic is 73% over the plan and below the ceiling of 34,000. Most of it is the spine: the RI, RO, WI
+and WO crossing registers hold about 1,700 flops, and the three 256-bit rotators take about 3,800 multiplexers,
+which ASAP7 maps to about two cells each, since it has no 2:1 multiplexer cell. The AXI4 manager's channel
+FIFOs add about 520 flops.

@@ -68,8 +68,16 @@ module vpu_axi_fifo #(
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (in_ready_q == !(full_q[0] && full_q[1]));
       assert (out_valid_q == (full_q[0] || full_q[1]));
     end

@@ -252,8 +252,16 @@ module vpu_axi_mgr
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (link_rst_n) begin
+    if (!link_rst_n)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_rst_n && checked) begin
       assert (!r_taken_q || r_owed_q != 9'd0);
       assert (!b_taken_q || b_owed_q != 7'd0);
       assert (!r_taken || m_axi_rid == 1'b0);

@@ -138,8 +138,16 @@ module vpu_cmd_queue
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!q_pop || q_valid);
       assert (head_valid || !(second_valid || fetch_valid || !ram_empty));
       assert (!(second_valid && fetch_valid));

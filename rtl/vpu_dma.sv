@@ -461,8 +461,16 @@ module vpu_dma
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!wr_grant || wr_req);
       assert (!rd_grant || rd_req);
       assert (!wr_fetch || (busy_q && !out_q));

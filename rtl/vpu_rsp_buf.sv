@@ -115,8 +115,16 @@ module vpu_rsp_buf
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!(alloc && full));
       assert (!(vec_fill && dma_fill && vec_tag == dma_tag));
     end

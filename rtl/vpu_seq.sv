@@ -474,8 +474,16 @@ module vpu_seq
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (owed_total <= 5'd16);
       assert (!(issue && rd_aged));
     end

@@ -310,11 +310,19 @@ module vpu_slice
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
   // Five to seven multiplier lanes would still take two passes and buy no rate.
   initial assert (MUL_LANES == 4 || MUL_LANES == 8);
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(op_alu && mul_write));
     end
   end

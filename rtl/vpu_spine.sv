@@ -267,11 +267,19 @@ module vpu_spine
   end
 
   // CHECKS
+  // Judged only once a reset has acted, since a random start leaves the state unknown.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checked <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && iss_rd_valid) begin
+    if (rst_n && checked && iss_rd_valid) begin
       assert (iss_cnt <= 6'd32);
     end
-    if (rst_n && wb_valid) begin
+    if (rst_n && checked && wb_valid) begin
       assert (wb_cnt <= 6'd32);
       assert (!wb_sum || wb_cnt == 6'd4);
     end

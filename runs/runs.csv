@@ -10,3 +10,4 @@ slice_threshold_voltage,vpu_slice,cts,18.7,0.0,,,,
 top_first_placement,bluster_vpu,place,25.9,0.0,,,,30129
 ci_5ef5146,vpu_slice,place,34.7,0.0,,,,2885
 top_place_5ef5146,bluster_vpu,place,20.1,0.0,,,,30127
+slice_first_signoff,vpu_slice,signoff,7.9,0.0,-0.19,,0,1867

@@ -173,3 +173,22 @@ Not checked
 - The reset simulation on a final netlist, and a pass of it on any netlist.
 - Simulation is zero-delay. A chain whose flops see the clock in different simulation steps could shift through
   two flops at once, but that would show as a length that differs from the trace, not as a pass.
+
+After the fixes
+---------------
+
+Two of the faults above were mended: ``m_axi_wlast`` is known after reset since the DMA's beat address is reset
+(commit 7496769), and the port buffer behind each tied ``scan_out`` is removed before placement
+(``flow/lib/scan_swap.tcl``). On the RTL, ``make reset-xcheck`` now passes::
+
+    reset_xcheck: 15 control outputs known in each of 200 cycles after reset
+
+On the routed slice (``6_final.odb``, the database of ``slice_first_signoff.rst``), the shift simulation passes
+on every chain::
+
+    chain  0   207 flops       inverted  pattern intact
+    chain  3   205 flops       inverted  pattern intact
+    scan_shift: all 4 chains shift
+
+The top's shift simulation, its four-state netlist run and the flat timing with parasitics wait for the routed
+top.

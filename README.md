@@ -23,13 +23,13 @@ cells (green), flops (blue) and buffers (yellow). The notch at the north-east co
 ## Targets
 
 Figures are from the runs named, on the commit named. Layout figures rest on typical-only SRAM views and
-estimated parasitics (ideal clocks at placement), so they are estimates. Nothing is signed off yet: no level has
-had a whole `signoff run`.
+estimated parasitics (ideal clocks at placement), so they are estimates. Nothing is signed off yet: the slice's first whole
+`signoff run` failed six checks, and the top has had none.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +34.7 ps, top +20.1 ps after global placement | `make place-slice` in the CI run of 5ef5146; `make place-top` on 5ef5146 with the slice views of its clock tree stage (`runs/runs.csv`, row `top_place_5ef5146`) |
-| Hold at SS and FF, 8 ps | slack >= 0 | not measured at sign-off yet | |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +7.9 ps routed and extracted (sign-off), +34.7 ps placed; top +20.1 ps after global placement | `runs/slice_first_signoff.rst`; `make place-slice` in the CI run of 5ef5146; `make place-top` on 5ef5146 with the slice views of its clock tree stage (`runs/runs.csv`, row `top_place_5ef5146`) |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice -0.19 ps at FF on one scan input, +12.0 ps at SS; top not measured | `runs/slice_first_signoff.rst` |
 | ALU issue to scratchpad write | <= 12 cycles | 11 | bench `test=workload`, RTL, 647f567 |
 | MUL and DOT issue to write | <= 14 cycles | 13 | bench `test=workload`, RTL, 647f567 |
 | Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | `signoff run --only bench`, CI run of 5ef5146 |
@@ -38,7 +38,7 @@ had a whole `signoff run`.
 | Slice utilization | 52% at RTL freeze | 51.6% at synthesis, 53% placed | `make place-slice`, 5ef5146 |
 | Channels between slices | <= 12 um | 10.04 (S2 to S3), 10.8 (S1 to S2) | `make measure-targets` on the global-routed top, `runs/own_checks.rst` |
 | SLVT share of cells | <= 28% | slice 0.2%, top 8.7%, all 3.1% | same |
-| Static IR drop | top 2.5%, slice 0.5% per rail | not run yet | |
+| Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.92% (VDD), 0.71% (VSS); top not run | `runs/slice_first_signoff.rst` |
 | Cells, slice | planned 22,000 (ceiling 44,000) | 13,825 at synthesis | `make synth-slice`, 5ef5146 |
 | Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,435 at synthesis, 4,502 flops in six scan chains | `make synth-top`, 5ef5146 |
 | Function | bench passes, mutants caught | 9 runs pass; mutants: top 29 of 30 and 20 of 20, slice 29 of 30 and 17 of 20; coverage 100% of lines, 99.4% of branches | CI run of 5ef5146 |
@@ -55,8 +55,11 @@ about two cells a multiplexer. All levels together hold about 85,000 cells and 1
 
 Open, in the order they will be worked:
 
-- Clock trees, routing and GDS of both levels are in progress (`runs/top_clock_tree.rst`), and no whole
-  `signoff run` has been made, so hold, IR drop, DRC and LVS are not measured.
+- The slice is routed (0 DRC markers) and has had one whole `signoff run`: SIGNOFF FAIL, with 22 checks passed
+  (drc, lvs, equiv, rtl, routing, power among them) and gatesim, electrical, slack, clocks, ir and record
+  failed (`runs/slice_first_signoff.rst`). Each failure stands in `signoff/pending`. The gatesim failure is
+  fixed in the RTL and waits for the next run.
+- The top's clock tree and routing are in progress (`runs/top_clock_tree.rst`); it has had no whole run.
 - The own checks (`make own-checks`: scan shift, four-state reset, flat timing, target measurements) are written
   and were seen to fail on bad inputs (`runs/own_checks.rst`); their final runs wait for the routed databases.
 - Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling

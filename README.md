@@ -22,9 +22,9 @@ cells (green), flops (blue) and buffers (yellow). The notch at the north-east co
 
 ## Targets
 
-Figures are from the runs named, on the commit named. Layout figures rest on typical-only SRAM views and
-estimated parasitics (ideal clocks at placement), so they are estimates. Nothing is signed off yet: the slice's first whole
-`signoff run` failed six checks, and the top has had none.
+Figures are from the runs named, on the commit named. Layout figures rest on typical-only SRAM views, and those
+from placement on ideal clocks and estimated parasitics, so they are estimates. Nothing is signed off yet: the
+slice's first whole `signoff run` failed six checks, and the top has had none.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -150,7 +150,7 @@ PYTHON_EXE ?= python3
 SIGNOFF_CORES ?= 6
 CI := build/ci
 
-.PHONY: ci ci-function-top ci-function-slice ci-flow-slice ci-early-top bench
+.PHONY: ci ci-function-top ci-function-slice ci-flow-slice ci-early-top bench signoff
 
 ci: ci-function-top ci-function-slice ci-flow-slice ci-early-top
 	@echo "ci: 5 passed, 0 failed"
@@ -170,6 +170,12 @@ ci-early-top: $(TOP)/1_synth.v
 
 bench:
 	$(SIGNOFF) run signoff/bluster_vpu.toml --only design,bench -j $(SIGNOFF_CORES) --out $(CI)/bluster_vpu-bench
+
+# Whole runs, the slice first, since the top's levels check reads the slice's verdict.
+signoff: final-slice final-top
+	$(SIGNOFF) run signoff/vpu_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_slice
+	$(SIGNOFF) run signoff/bluster_vpu.toml -j $(SIGNOFF_CORES) --out build/signoff/bluster_vpu
+	$(MAKE) own-checks
 
 # PICTURES
 # Committed under runs/; the boxes come from the database and klayout draws them.

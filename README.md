@@ -60,17 +60,15 @@ Open, in the order they will be worked:
   failed (`runs/slice_first_signoff.rst`). Each failure stands in `signoff/pending`. The gatesim failure is
   fixed in the RTL and waits for the next run.
 - The top's clock tree and routing are in progress (`runs/top_clock_tree.rst`); it has had no whole run.
-- The own checks (`make own-checks`: scan shift, four-state reset, flat timing, target measurements) are written
-  and were seen to fail on bad inputs (`runs/own_checks.rst`); their final runs wait for the routed databases.
+- The own checks (`make own-checks`: scan shift, four-state reset, flat timing, target measurements) were seen
+  to fail on bad inputs (`runs/own_checks.rst`). The reset check passes on the RTL and the slice's chains shift
+  on its routed netlist; the rest waits for the routed top. Static IR drop has no own script, since `signoff`'s
+  `ir` check measures each level against its share.
 - Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
   edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard
   check or the free DMA order excludes), slice 22 and 96 (the EX2 clock gate always open, power only), slice
   106 (the result register not clocked during reset, reloaded before any use) and slice 92 (the DOT last flag
   stuck, masked by the issue order).
-- The RTL's immediate assertions fire at the first edge when a simulation starts from random state, because
-  their guard is the registered reset, itself random before the first edge. Sign-off runs start from zero and
-  drop assertions in gate-level runs, so no check is affected.
-
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with its built-in
@@ -82,9 +80,12 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` on both levels, the slice through global placement with the floorplan check and `signoff run --early`, and `signoff run --early` on the synthesized top |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with the floorplan check and `signoff run --early`, and `signoff run --early` on the synthesized top |
 | `make bench` | the testbench runs on the RTL through `signoff` |
 | `make place-slice`, `make place-top` | synthesis, floorplan, power grid and global placement of one level |
+| `make final-slice`, `make final-top` | clock tree, routing, GDS and views of one level |
+| `make own-checks` | scan shift, four-state reset, flat timing and target measurements |
+| `make signoff` | every level to GDS, a whole `signoff run` of each, then the own checks (hours) |
 | `make pictures` | the layout pictures under `runs/` |
 
 `build/` holds every generated file and can be removed at any time.

@@ -20,7 +20,8 @@ Causes and fixes:
 
 - gatesim. The rest of the design runs as RTL around the slice's netlist, and its assertions fired on random state
   before the reset had acted. Fixed in the RTL (commit c0c91c5): each block of checks waits for a flag set by the
-  reset. All nine runs then passed from three random starts in our own Verilator build.
+  reset. All nine runs then passed from three random starts in our own Verilator build, and a run of
+  ``signoff run signoff/vpu_slice.toml --only gatesim`` on the same routed slice passed all 18 items.
 - electrical. ``scan_en`` is held at 0 by case analysis in func, so repair never buffers it, and it drives all
   826 SE pins from the port. The scan ports need port buffers and ``scan_en`` a buffer tree, built in the flow
   before the clock tree.

@@ -57,8 +57,8 @@ Open, in the order they will be worked:
 
 - The slice is routed (0 DRC markers) and has had one whole `signoff run`: SIGNOFF FAIL, with 22 checks passed
   (drc, lvs, equiv, rtl, routing, power among them) and gatesim, electrical, slack, clocks, ir and record
-  failed (`runs/slice_first_signoff.rst`). Each failure stands in `signoff/pending`. The gatesim failure is
-  fixed in the RTL and waits for the next run.
+  failed (`runs/slice_first_signoff.rst`). The gatesim failure is fixed in the RTL and gatesim passed again on
+  the same layout; the other failures stand in `signoff/pending`.
 - The top's clock tree and routing are in progress (`runs/top_clock_tree.rst`); it has had no whole run.
 - The own checks (`make own-checks`: scan shift, four-state reset, flat timing, target measurements) were seen
   to fail on bad inputs (`runs/own_checks.rst`). The reset check passes on the RTL and the slice's chains shift

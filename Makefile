@@ -141,7 +141,7 @@ $(TOP)/2_floorplan.hash: $(SLICE)/vpu_slice.lef $(SLICE)/vpu_slice_SS.lib
 layout: final-slice final-top runs/vpu_slice.png runs/bluster_vpu.png
 
 runs/%.png: build/%/6_final.gds flow/lib/picture.py
-	$(PYTHON_EXE) flow/lib/picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+	$(PYTHON_EXE) flow/lib/picture.py $< $@
 
 # CHECKS
 # make ci is the test command of the README. Each signoff run has its own folder, since a run empties it.

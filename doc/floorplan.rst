@@ -274,9 +274,10 @@ Each level has one tree from ``clk``, built by ``clock_tree_synthesis`` from LVT
 are routed on M4 to M6 in the slice and M4 to M7 at the top. The functional clock gates stay on the tree, and the
 tree builder balances their registers against the ungated ones.
 
-- Memory clock pins are taken off ``clk`` before the tree is built and joined afterwards to the nearest leaf net of
-  the ungated register tree. Left on ``clk``, the tree builder gives them a tree of their own that reaches them well
-  before the registers.
+- Memory clock pins are taken off ``clk`` before the tree is built. Afterwards each memory gets a copy of the
+  nearest leaf buffer of the ungated register tree, driven from that buffer's parent net and placed at its clock
+  pins. Left on ``clk``, the tree builder gives the memories a tree of their own that reaches them well before the
+  registers, and hung on a register leaf they raise its slew above 60 ps.
 - At the top, the slices' clock pins stay on the tree builder's macro tree, which allows for the slice's own
   insertion delay from its Liberty view.
 - The tree builder puts a chain of delay buffers ahead of the control clock gate at the top, which clocks the
@@ -284,9 +285,10 @@ tree builder balances their registers against the ungated ones.
   net where its registers come nearest the mean arrival of ``clk``, and removes the buffers left without a load.
 - The SDC is read again once the tree is built, so that port budgets count from the registers' mean arrival.
 
-Hold is repaired with a margin of 10 ps at SS and FF. Inside the slice this covers the 4 to 6 ps by which hold
-reads worse in flat timing. Most slice hold buffers sit on ``wr_in``, which runs to the bank write pins with no
-register and a minimum input delay of 0, against the banks' 50 ps hold time. With both corners loaded in one
+Hold is repaired with a margin of 10 ps at SS and FF. Most slice hold buffers sit on ``wr_in``, which runs to the
+bank write pins with no register and a minimum input delay of 0, against the banks' 50 ps hold time. A larger
+margin breaks setup on input ports whose register is clocked before the mean arrival, since each hold buffer
+costs about 45 ps at SS (``runs/slice_route.rst``). With both corners loaded in one
 session, ``clk_ctrl`` takes the slow corner's latency up to its gate at the fast corner too, and shows hold misses
 of several hundred ps that do not exist. The top therefore repairs at SS through global routing, then hold at FF
 in a session of its own, then setup at SS again without removing buffers.

@@ -11,3 +11,14 @@ top_first_placement,bluster_vpu,place,25.9,0.0,,,,30129
 ci_5ef5146,vpu_slice,place,34.7,0.0,,,,2885
 top_place_5ef5146,bluster_vpu,place,20.1,0.0,,,,30127
 slice_first_signoff,vpu_slice,signoff,7.9,0.0,-0.19,,0,1867
+slice_route,vpu_slice,global route (reduction 0.25),,,,1675,,
+slice_route,vpu_slice,cts,19.6,0.0,9.5,,,
+slice_route,vpu_slice,global route,10.4,0.0,10.1,0,,3027
+slice_route,vpu_slice,final (extracted),3.5,0.0,-7.0,0,0,3027
+slice_route,vpu_slice,global route (hold margin 25; stopped),-44.5,-135.6,21.9,0,,3088
+slice_route,vpu_slice,cts (bank clock buffers),19.6,0.0,5.5,,,
+slice_route,vpu_slice,global route (bank clock buffers),20.1,0.0,10.1,0,,3023
+top_clock_tree,bluster_vpu,cts (both corners),20.2,0.0,-602.4,,,
+top_clock_tree,bluster_vpu,cts (gate moved; SS),20.1,0.0,7.8,,,
+top_clock_tree,bluster_vpu,global route (FF hold pass),-26.1,-199.6,4.9,0,,
+top_clock_tree,bluster_vpu,global route (SS setup pass),19.0,0.0,4.9,0,,

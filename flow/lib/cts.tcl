@@ -8,13 +8,14 @@ set_dont_use [get_lib_cells $dont_use]
 
 # MEMORY CLOCK PINS
 # Left on clk, the memories would get a tree of their own that reaches them well before the registers. Their clock
-# pins are taken off the net here and joined to the nearest register leaf once the tree is built.
+# pins are taken off the net here and given a buffer of their own on the register tree once it is built.
 set design [ord::get_db_block]
 set clock_net [[$design findBTerm clk] getNet]
-set memory_pins {}
+set memories {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] in $macro_masters} {
-    lappend memory_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    dict lappend memories [$inst getName] $iterm
     $iterm disconnect
   }
 }
@@ -42,14 +43,29 @@ foreach inst [$design getInsts] {
     lappend leaves [list $leaf $x $y]
   }
 }
-foreach iterm $memory_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+
+# Each memory gets a copy of its nearest leaf buffer, driven from the same parent net and placed at its clock pins.
+# Hung on the leaf net itself, the memory's pins and wire raised that leaf's slew to 74 ps at TT.
+foreach {name pins} $memories {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
     list [expr {abs([lindex $leaf 1] - $pin_x) + abs([lindex $leaf 2] - $pin_y)}] [lindex $leaf 0]
   }]] 0 1]
-  $iterm connect $nearest
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set label [string map {. _} $name]
+  set buffer [odb::dbInst_create $design [$leaf_buffer getMaster] clkbuf_memory_$label]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $design clknet_memory_$label]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "clock: $name on a copy of [$leaf_buffer getName]"
 }
+global_connect
 set_propagated_clock [all_clocks]
 
 # CONSTRAINTS AFTER THE TREE

@@ -2,13 +2,20 @@ source flow/lib/open.tcl
 read_db $build_dir/6_2_route.odb
 
 # FILL
-filler_placement $fill_cells
+# The rows mix threshold flavours, and the placer wants a filler of each flavour's implant.
+set fillers {}
+foreach vt $vt_flavors {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells $fill_cells $build_dir/6_final.v
+write_verilog -remove_cells $fillers $build_dir/6_final.v
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X

@@ -2,18 +2,27 @@ import sys
 
 import klayout.lay as lay
 
-# LAYOUT
-source, layers, picture = sys.argv[1:4]
+source, picture = sys.argv[1:3]
 view = lay.LayoutView()
-view.load_layout(source, True)
-view.load_layer_props(layers)
+view.load_layout(source, False)
 view.max_hier()
-view.zoom_fit()
+for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("grid-show-ruler", "false"),
+                   ("text-visible", "false"), ("inst-visible", "false")):
+    view.set_config(key, value)
 
-# Metal and via layers alone, so that the routing and the macros show at this size. Wells, diffusion and the
-# cells' own layers would turn the picture grey.
-shown = ("M1 ", "M2 ", "M3 ", "M4 ", "M5 ", "M6 ", "M7 ", "M8 ", "M9 ", "boundary")
-for node in view.each_layer():
-    node.visible = any(word in node.name for word in shown)
-view.set_config("background-color", "#ffffff")
-view.save_image(picture, 900, 900)
+# ROUTING LAYERS
+# M4 to M7 only. The lower layers are dense enough to hide the rest at this size, and the M8 and M9 straps cover
+# the whole top.
+colors = {40: 0xd62728, 50: 0x1f77b4, 60: 0xff7f0e, 70: 0x2ca02c}
+view.clear_layers()
+for number, color in colors.items():
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = 0
+    node.transparent = True
+    view.insert_layer(view.end_layers(), node)
+
+view.zoom_fit()
+view.save_image(picture, 640, 640)

@@ -22,3 +22,9 @@ top_clock_tree,bluster_vpu,cts (both corners),20.2,0.0,-602.4,,,
 top_clock_tree,bluster_vpu,cts (gate moved; SS),20.1,0.0,7.8,,,
 top_clock_tree,bluster_vpu,global route (FF hold pass),-26.1,-199.6,4.9,0,,
 top_clock_tree,bluster_vpu,global route (SS setup pass),19.0,0.0,4.9,0,,
+top_route,bluster_vpu,cts,15.4,0.0,7.4,,,
+top_route,bluster_vpu,global route (SS repair),-5.6,-11.7,-29.0,0,,30419
+top_route,bluster_vpu,global route (FF hold and SS setup passes),20.0,0.0,8.5,0,,
+top_route,bluster_vpu,detailed route (third pass; stopped),,,,,6771,
+slice_route,vpu_slice,final (extracted; bank clock buffers),12.3,0.0,2.3,0,0,3023
+slice_route,vpu_slice,final (extracted; after RTL change),6.8,0.0,7.5,0,0,3031

@@ -130,5 +130,29 @@ the tree builder does not do by itself.
      - 0
      -
      - 3,023
+   * - margin 10, bank buffers
+     - final, extracted
+     - +12.3
+     - +29.5
+     - +2.3
+     -
+     - 0
+     - 3,023
+   * - same, after an RTL change
+     - final, extracted
+     - +6.8
+     - +28.2
+     - +7.5
+     -
+     - 0
+     - 3,031
+
+With the bank buffers, the worst register clock pin slew at TT is 47.3 ps. Detailed routing of the last run went
+from 4,609 violations to none in seven passes and 28 minutes, and the whole slice took 38 minutes from synthesis
+to GDS on 8 threads.
+
+Every figure above leaves out one fault that the flow has had since placement: ``scan_en`` drives all 830 scan
+enable pins with no buffer (11.4 ns of slew at SS). It is held at 0 by case analysis in ``func``, so repair never
+buffers it. Placement must buffer it, for example by running ``repair_design`` with the case analysis lifted.
 
 Not checked here: sign-off's own timing, clock, routing, DRC and LVS checks, IR drop, and flat timing with the top.

@@ -60,7 +60,7 @@ build/%/3_pdn.odb: build/%/3_pdn.hash
 	BLOCK=$* $(OPENROAD) flow/lib/pdn.tcl > $(@D)/3_pdn.log 2>&1 || (tail -20 $(@D)/3_pdn.log; exit 1)
 
 # PLACEMENT
-build/%/4_place.hash: build/%/3_pdn.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl $(OPEN) \
+build/%/4_place.hash: build/%/3_pdn.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/port_buffers.tcl $(OPEN) \
 		flow/%/setup.tcl constraints/%.func.sdc FORCE
 	@flow/lib/stamp.sh $@ PLACEMENT $(filter-out FORCE,$^)
 
@@ -136,6 +136,15 @@ $(SLICE)/vpu_slice.lef $(SLICE)/vpu_slice_SS.lib $(SLICE)/vpu_slice_TT.lib $(SLI
 	@grep -h "clock slew" $(SLICE)/abstract_TT.log
 
 $(TOP)/2_floorplan.hash: $(SLICE)/vpu_slice.lef $(SLICE)/vpu_slice_SS.lib
+
+# BUMP SOURCES
+# The source points of the top's drop analysis, written into signoff/bluster_vpu.toml from the top's database.
+.PHONY: bump-sources
+bump-sources:
+	@test -f $(TOP)/6_final.odb || { echo "$(TOP)/6_final.odb is missing"; exit 1; }
+	DATABASE=$(TOP)/6_final.odb $(OPENROAD) scripts/bump_sources.tcl > $(TOP)/bump_sources.log 2>&1 \
+	  || { tail -5 $(TOP)/bump_sources.log; exit 1; }
+	@grep "^bump_sources" $(TOP)/bump_sources.log
 
 # LAYOUT
 layout: final-slice final-top runs/vpu_slice.png runs/bluster_vpu.png

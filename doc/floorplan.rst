@@ -83,9 +83,15 @@ therefore faces ``ctl_in[k]`` of S3. M6 tracks under the slice's M6 straps are l
 Slice power grid
 ----------------
 
-The grid is the kit's M1 and M2 rails under M5 and M6 straps at a 5.4 um pitch, with the M6 straps as the block's
-supply pins. Over each bank, M5 straps at 1.8 um (three times the stock density) join the macro's M4 supply rails.
-The top reaches the slice's M6 straps from M7.
+The grid is the kit's M1 and M2 rails under M5 straps at 2.7 um and M6 straps at 5.4 um, with the M6 straps as
+the block's supply pins. Over each bank, M5 straps at 1.8 um (three times the stock density) join the macro's M4
+supply rails. Every M5 strap is 0.216 um wide, which gives 1x4 vias to M6. The top reaches the slice's M6 straps
+from M7.
+
+The first routed slice had 0.12 um M5 straps at 5.4 um and dropped 0.92% on VDD against its 0.5% share
+(``runs/slice_first_signoff.rst``). Its ``ir`` currents put the worst cells in the 10 um channel between the bank
+columns, which one M5 strap fed through 5 um of M2 rail, with up to 0.87 mA in a 1x2 M5 to M6 via over the banks
+(11.8 ohm a cut).
 
 Slice port budgets
 ------------------
@@ -253,10 +259,18 @@ Top power grid
 --------------
 
 M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 at 10.8 um in the top regions, and M8 and M9 straps 2.0 um
-wide at 21.6 um over the whole block. Over each slice a macro grid puts M7 straps at 5.4 um, which join the
+wide (M8's widest) in pairs every 12.5 um over the whole block, so that a VDD strap runs under every VDD bump column
+and a VSS strap under every VSS column. Over each slice a macro grid puts M7 straps at 5.4 um, which join the
 slice's M6 straps below and M8 above. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.34 x 0.08 and
 0.114, since pdngen's own arrays break the kit's cut spacing. The staging buffers and the command queue take
 their M4 rails up to the M5 straps.
+
+The SoC feeds each rail from flip-chip bumps with 16 um pads, 50 um apart a rail. The block's bump map puts VDD
+pads in columns over VDD straps, the first whole pad from the west edge, with rows at 25 + 50j um, and VSS pads
+in the columns halfway between, over VSS straps, with rows at 50j um: a checkerboard with each rail at 50 um. No
+pad stands over the notch. ``scripts/bump_sources.tcl`` writes the pads' source points (every 3 um along each
+strap of the rail under the pad) into the ``[power]`` table of the top's sign-off configuration, from the top's
+database. The slice is fed over its M6 pins, which is how the top feeds it.
 
 Scan
 ----
@@ -266,11 +280,21 @@ placement, with ``SE`` on ``scan_en``. After global placement the flops are cut 
 chain a band (four in the slice, six at the top), and each band is walked in 5 um columns of alternating direction.
 The tie cells that drove ``scan_out`` in the RTL are removed. ``SDFH`` has only ``QN``, so each chain inverts at every flop.
 
+The functional SDC holds ``scan_en`` at 0, which hides its net from ``repair_design`` and the shift paths from
+hold repair: in the first routed slice ``scan_en`` drove all 826 ``SE`` pins from the port and one scan input
+missed hold at FF. From placement on, the flow reads that SDC with ``scan_en`` free and a 500 ps input delay, so
+the enable gets a buffer tree and the scan inputs hold buffers. Sign-off still holds it in each mode.
+
+Every port but ``clk`` meets exactly one buffer (``flow/lib/port_buffers.tcl``): a port that meets anything else,
+a scan input on an ``SI`` pin, ``scan_en``, a scan output on the last flop of its chain, a strap or a port driven
+by an inverter, gets a ``BUFx2`` of its own at the pin, after scan stitching and before repair.
+
 Clock tree
 ----------
 
 Each level has one tree from ``clk``, built by ``clock_tree_synthesis`` from LVT ``BUFx4``, ``BUFx8`` and
-``BUFx12`` with sink clustering. Tree wires are estimated on M5 (19 ohm/um, against the kit's 51), and clock nets
+``BUFx12`` with sink clusters of at most 10 sinks within 20 um (the builder's own choice, 10 sinks within
+50 um, left 34 leaf pins of the first routed slice at 78 ps of slew at TT, against 60). Tree wires are estimated on M5 (19 ohm/um, against the kit's 51), and clock nets
 are routed on M4 to M6 in the slice and M4 to M7 at the top. The functional clock gates stay on the tree, and the
 tree builder balances their registers against the ungated ones.
 

@@ -1,7 +1,7 @@
 set corners {SS FF}
 source flow/lib/open.tcl
 read_db $build_dir/4_place.odb
-read_constraints constraints/$block.func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use]
@@ -71,7 +71,7 @@ set_propagated_clock [all_clocks]
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree exists, so the SDC is read again.
 set ::clock_tree_built 1
-read_constraints constraints/$block.func.sdc
+read_flow_constraints
 estimate_parasitics -placement
 
 # REPAIR

@@ -2,7 +2,7 @@ set corners {SS FF}
 source flow/lib/open.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/$block.func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {

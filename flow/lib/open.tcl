@@ -78,3 +78,19 @@ proc check_constraints {} {
     error "check_setup found unconstrained or unclocked logic"
   }
 }
+
+# FLOW CONSTRAINTS
+# The functional SDC holds scan_en at 0, which hides its net from repair_design and the shift paths from hold
+# repair. From placement on, the flow reads that SDC with scan_en free, so that the enable gets a buffer tree and
+# the scan inputs get hold buffers. Its setup is left untimed here: func holds it at 0, and sign-off times it in
+# shift, where it has 7 ns. At the top, a 1 ns budget turned its 4,500 loads into a chain 380 ps too slow.
+proc read_flow_constraints {} {
+  global block
+  read_constraints constraints/$block.func.sdc
+  set scan_enable [get_ports scan_en]
+  set reference [at_mean_arrival clk]
+  unset_case_analysis $scan_enable
+  set_input_delay {*}$reference -max 500 $scan_enable
+  set_input_delay {*}$reference -min 0 $scan_enable
+  set_false_path -setup -from $scan_enable
+}

@@ -1,6 +1,6 @@
 source flow/lib/open.tcl
 read_db $build_dir/3_pdn.odb
-read_constraints constraints/$block.func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers
 set_dont_use [get_lib_cells $dont_use]
@@ -10,6 +10,7 @@ global_placement -density $place_density {*}$place_modes -pad_left $cell_padding
 
 # SCAN CHAINS
 source flow/lib/scan_stitch.tcl
+source flow/lib/port_buffers.tcl
 check_constraints
 
 # REPAIR

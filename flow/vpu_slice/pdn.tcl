@@ -9,7 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the M6 pitch and 0.216 um wide, against 0.12: the first routed slice dropped 0.92% against its 0.5%, most of
+# it in the 1x2 M5-M6 vias and in the M2 rails of the column gap, which one M5 strap fed from its edge.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -17,8 +19,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # BANK MACROS
 # M5 straps at 1.8 um over the banks, three times the stock density, take the macro current up from their M4 rails.
+# The banks draw most of the slice's power, so their straps are as wide as the core's, for 2x2 vias to M6.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.096 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 

@@ -1,6 +1,26 @@
 source flow/lib/open.tcl
 read_db $build_dir/6_2_route.odb
 
+# PORT NET NAMES
+# A port buffer leaves the port's old net, and its name, on the buffer's inner side. Written out, that name would
+# join the inner net to the port, so each port's own net takes the port's name back.
+set design [ord::get_db_block]
+set renamed 0
+foreach port [$design getBTerms] {
+  set net [$port getNet]
+  set name [$port getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set inner [$design findNet $name]
+  if {$inner ne "NULL"} {
+    $inner rename "[regsub -all {[][]} $name _]inner"
+  }
+  $net rename $name
+  incr renamed
+}
+puts "final: $renamed port nets renamed"
+
 # FILL
 # The rows mix threshold flavours, and the placer wants a filler of each flavour's implant.
 set fillers {}

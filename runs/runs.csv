@@ -28,3 +28,8 @@ top_route,bluster_vpu,global route (FF hold and SS setup passes),20.0,0.0,8.5,0,
 top_route,bluster_vpu,detailed route (third pass; stopped),,,,,6771,
 slice_route,vpu_slice,final (extracted; bank clock buffers),12.3,0.0,2.3,0,0,3023
 slice_route,vpu_slice,final (extracted; after RTL change),6.8,0.0,7.5,0,0,3031
+slice_second_signoff,vpu_slice,place,39.6,0.0,,,,2910
+slice_second_signoff,vpu_slice,cts,19.5,0.0,5.6,,,
+slice_second_signoff,vpu_slice,global route,10.1,0.0,8.1,0,,3016
+slice_second_signoff,vpu_slice,final (extracted),-5.6,-8.5,4.7,0,0,3016
+slice_second_signoff,vpu_slice,signoff,-10.1,,7.0,,0,1856

@@ -99,7 +99,7 @@ $(TOP)/6_1_grt.odb: $(TOP)/6_1_grt.hash
 
 # DETAILED ROUTE
 build/%/6_2_route.hash: build/%/6_1_grt.odb flow/lib/route.tcl $(OPEN) flow/%/setup.tcl FORCE
-	@flow/lib/stamp.sh $@ ROUTING $(filter-out FORCE,$^)
+	@flow/lib/stamp.sh $@ "DETAILED ROUTE" $(filter-out FORCE,$^)
 
 build/%/6_2_route.odb: build/%/6_2_route.hash
 	BLOCK=$* $(OPENROAD) flow/lib/route.tcl > $(@D)/6_2_route.log 2>&1 || (tail -20 $(@D)/6_2_route.log; exit 1)
@@ -289,4 +289,4 @@ measure-targets:
 	@grep -E "^(SLVT|utilization|channel|FAIL|measure_targets)" $(CHECKS)/vpu_slice/targets.log
 	BLOCK=bluster_vpu DATABASE=$(TOP_DB) $(OPENROAD) scripts/measure_targets.tcl > $(CHECKS)/bluster_vpu/targets.log 2>&1 \
 	  || { tail -20 $(CHECKS)/bluster_vpu/targets.log; exit 1; }
-	@grep -E "^(SLVT|utilization|channel|FAIL|measure_targets)" $(CHECKS)/bluster_vpu/targets.log
+	@grep -E "^(SLVT|utilization|channel|IR drop|FAIL|measure_targets)" $(CHECKS)/bluster_vpu/targets.log

@@ -19,22 +19,25 @@ A core margin of 1.08 um (four rows) on every side leaves room for the edge pins
      - Value
      - Source
    * - Cells at synthesis
-     - 13,825 cells, 1,658 um2
-     - ``build/vpu_slice/reports/synth_stat.txt``, ``MUL_LANES`` = 8
+     - 13,666 cells, 1,639 um2
+     - ``build/vpu_slice/reports/synth_stat.txt``, ``MUL_LANES`` = 8, RTL of c0c91c5
    * - Bank macros
      - 4 x 8.36 x 33.6 = 1,124 um2
      - kit LEF
    * - Core for 52%
-     - (1,658 + 1,124) / 0.52 = 5,350 um2, side 73.1
+     - (1,639 + 1,124) / 0.52 = 5,313 um2, side 72.9
      -
    * - Outline
      - 75.6 x 75.6 (280 rows), core 73.44 x 73.44
      - ``side`` in ``flow/vpu_slice/setup.tcl``
    * - Utilization at synthesis
-     - 51.6%
+     - 51.2%
      - ``scripts/check_floorplan.tcl`` holds it within 2 points
+   * - Utilization after placement
+     - 54.0% (2,912 um2 of cells and macros)
+     - ``make measure-targets`` on ``4_place.odb``, ``runs/slice_second_signoff.rst``
 
-The plan expected about 85 um for 22,000 cells. The slice came out near 13,800 cells, so it is 75.6 um. The
+The plan expected about 85 um for 22,000 cells. The slice came out near 13,700 cells, so it is 75.6 um. The
 outline is set again, with this table, whenever the check above fails after an RTL change.
 
 Slice macros and keep-outs

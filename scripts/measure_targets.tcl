@@ -152,6 +152,36 @@ if {$block eq "bluster_vpu"} {
   }
 }
 
+# IR DROP BY LEVEL
+# Sign-off judges each level against its share. Their drops add, so the top's worst drop and the slice's own
+# must stay within 3% of the supply together. Each figure comes from the level's last whole sign-off run.
+if {$block eq "bluster_vpu"} {
+  set total 0.0
+  foreach {level share} {bluster_vpu 2.5 vpu_slice 0.5} {
+    set report build/signoff/$level/report.json
+    if {![file exists $report]} {
+      puts "measure_targets: $report is missing"
+      exit 1
+    }
+    set channel [open $report]
+    set found [regexp {"ir_drop_pct":\s*([0-9.eE+-]+)} [read $channel] -> drop]
+    close $channel
+    if {!$found} {
+      puts "measure_targets: no ir_drop_pct in $report"
+      exit 1
+    }
+    puts [format "IR drop %s: %.2f%% against its share of %.1f%%" $level $drop $share]
+    if {$drop > $share} {
+      fail [format "%s drops %.2f%%, over its share of %.1f%%" $level $drop $share]
+    }
+    set total [expr {$total + $drop}]
+  }
+  puts [format "IR drop of both levels: %.2f%% against 3%%" $total]
+  if {$total > 3.0} {
+    fail [format "both levels drop %.2f%%, over 3%%" $total]
+  }
+}
+
 # VERDICT
 if {$failures > 0} {
   puts "measure_targets: $block has $failures failures"

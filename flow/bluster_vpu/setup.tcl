@@ -40,3 +40,8 @@ if {[info exists corners]} {
 # ROUTING
 set route_adjustments {M2-M7 0.25}
 set block_gds {build/vpu_slice/6_final.gds}
+
+# DETAILED ROUTE
+# The spine still had 5,300 markers after three passes, falling by a tenth a pass at ten minutes each, so the
+# router stops after its fourth pass and the markers are left to the next floorplan (runs/top_route.rst).
+set route_end_iteration 3

@@ -105,8 +105,22 @@ build/%/6_2_route.odb: build/%/6_2_route.hash
 	BLOCK=$* $(OPENROAD) flow/lib/route.tcl > $(@D)/6_2_route.log 2>&1 || (tail -20 $(@D)/6_2_route.log; exit 1)
 	@grep -E "Total number of violations|DRT-0198" $(@D)/6_2_route.log | tail -1
 
+# ECO
+# Setup and slew are repaired at SS on the routed database by threshold swaps alone, which move no wire, and hold
+# is checked at FF. Each corner has a session of its own.
+build/%/6_3_eco.hash: build/%/6_2_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(OPEN) flow/%/setup.tcl \
+		constraints/%.func.sdc FORCE
+	@flow/lib/stamp.sh $@ "DETAILED ROUTE" $(filter-out FORCE,$^)
+
+build/%/6_3_eco.odb: build/%/6_3_eco.hash
+	for corner in SS FF; do \
+	  BLOCK=$* CORNER=$$corner $(OPENROAD) flow/lib/eco.tcl > $(@D)/6_3_eco_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/6_3_eco_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	@grep -h "^eco:" $(@D)/6_3_eco_SS.log $(@D)/6_3_eco_FF.log
+
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
-build/%/6_final.hash: build/%/6_2_route.odb flow/lib/final.tcl flow/lib/report.tcl $(OPEN) flow/%/setup.tcl \
+build/%/6_final.hash: build/%/6_3_eco.odb flow/lib/final.tcl flow/lib/report.tcl $(OPEN) flow/%/setup.tcl \
 		constraints/%.func.sdc FORCE
 	@flow/lib/stamp.sh $@ ROUTING $(filter-out FORCE,$^)
 
@@ -183,6 +197,7 @@ bench:
 # Whole runs, the slice first, since the top's levels check reads the slice's verdict.
 signoff: final-slice final-top
 	$(SIGNOFF) run signoff/vpu_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_slice
+	$(MAKE) bump-sources
 	$(SIGNOFF) run signoff/bluster_vpu.toml -j $(SIGNOFF_CORES) --out build/signoff/bluster_vpu
 	$(MAKE) own-checks
 

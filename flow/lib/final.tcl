@@ -1,5 +1,5 @@
 source flow/lib/open.tcl
-read_db $build_dir/6_2_route.odb
+read_db $build_dir/6_3_eco.odb
 
 # PORT NET NAMES
 # A port buffer leaves the port's old net, and its name, on the buffer's inner side. Written out, that name would

@@ -33,3 +33,12 @@ slice_second_signoff,vpu_slice,cts,19.5,0.0,5.6,,,
 slice_second_signoff,vpu_slice,global route,10.1,0.0,8.1,0,,3016
 slice_second_signoff,vpu_slice,final (extracted),-5.6,-8.5,4.7,0,0,3016
 slice_second_signoff,vpu_slice,signoff,-10.1,,7.0,,0,1856
+top_first_pass,bluster_vpu,place,21.8,0.0,,,,30266
+top_first_pass,bluster_vpu,cts (hold at SS),24.9,0.0,-14.4,,,
+top_first_pass,bluster_vpu,global route (SS repair),5.3,0.0,8.9,0,,30425
+top_first_pass,bluster_vpu,global route (FF hold and SS setup passes),10.7,0.0,8.7,0,,
+top_first_pass,bluster_vpu,detailed route (four passes; stopped),,,,,3446,
+top_first_pass,bluster_vpu,final (extracted),-7.6,-24.0,-6.3,0,3446,30528
+slice_eco,vpu_slice,eco (flavour swaps; extracted),9.7,0.0,4.7,0,0,3016
+slice_eco,vpu_slice,signoff,9.2,,7.0,,0,1856
+top_first_pass,bluster_vpu,signoff,-7.6,,-47.4,,1481,4160

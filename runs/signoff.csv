@@ -1,4 +1,21 @@
 name,figure,value
+bluster_vpu,bench_cycles,3912
+bluster_vpu,bench_dot_macs_per_cycle,32
+bluster_vpu,bench_mul_lanes,8
+bluster_vpu,bench_stream_bytes_per_cycle,32
+bluster_vpu,cell_area_um2,4160.08
+bluster_vpu,core_area_um2,53640.6
+bluster_vpu,die_area_um2,53640.6
+bluster_vpu,dot_rate_margin,0
+bluster_vpu,excepted_endpoints,0
+bluster_vpu,exceptions,3
+bluster_vpu,hold_slack_ns,-0.04741
+bluster_vpu,period_ns,1
+bluster_vpu,power_mw,43.4118
+bluster_vpu,setup_slack_ns,-0.007624
+bluster_vpu,synth_cells,29492
+bluster_vpu,timed_endpoints,26434
+bluster_vpu,wire_length_um,346724
 vpu_slice,bench_cycles,3912
 vpu_slice,bench_dot_macs_per_cycle,32
 vpu_slice,bench_mul_lanes,8
@@ -11,7 +28,7 @@ vpu_slice,exceptions,3
 vpu_slice,hold_slack_ns,0.00699
 vpu_slice,period_ns,1
 vpu_slice,power_mw,44.067
-vpu_slice,setup_slack_ns,-0.01007
+vpu_slice,setup_slack_ns,0.0092
 vpu_slice,synth_cells,13662
 vpu_slice,timed_endpoints,6584
 vpu_slice,wire_length_um,146466

@@ -67,4 +67,20 @@ smallest slack across a slice boundary was +271.8 ps of setup
 Targets
 -------
 
-Recorded after the top's sign-off run; see the table at the end of ``top_first_pass.rst`` and the README.
+``scripts/measure_targets.tcl`` now also adds the levels' IR drops from their last whole sign-off runs, since
+the drops add and share 3% of the supply. It was seen to fail on a missing top report and on a report that gave
+the top 2.7%. On the routed databases (the slice after its ECO), after both sign-off runs::
+
+    SLVT vpu_slice: 18 of 15299 cells, 0.1%
+    utilization vpu_slice: 51.2% at synthesis, 55.9% in 6_final.odb (core 5393.4 um2, macros 1123.6 um2)
+    SLVT bluster_vpu: 2469 of 32246 cells, 7.7%
+    SLVT all levels: 2541 of 93442 cells, 2.7%
+    channel u_slice1 to u_slice2: 10.800 um
+    channel u_slice2 to u_slice3: 10.044 um
+    IR drop bluster_vpu: 2.75% against its share of 2.5%
+    FAIL bluster_vpu drops 2.75%, over its share of 2.5%
+    IR drop vpu_slice: 0.25% against its share of 0.5%
+    IR drop of both levels: 2.99% against 3%
+
+The top's drop is the miss that its sign-off run shows (``top_first_pass.rst``). The frozen placement of the
+slice reads 54.0%.

@@ -107,4 +107,7 @@ The ``levels`` check needs a passing run of the slice on the same GDS, and the s
      - 3,446
      - 30,528
 
+The routed layout is drawn in ``runs/bluster_vpu.png`` from the GDS, and the slice after its ECO in
+``runs/vpu_slice.png``.
+
 Not run: an ECO on the routed top, which waits for a clean route.

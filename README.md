@@ -81,8 +81,8 @@ Open, in the order they will be worked:
 ## RTL freeze
 
 The RTL is frozen at commit c0c91c5, the last change to `rtl/` and `macros/`. The runs of this pass called for
-no RTL change: their failures were in the flow, and the surviving mutants below have no port stimulus that can
-show them. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+no RTL change: their failures were in the flow, and the surviving mutants listed under Status have no port
+stimulus that can show them. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 The outline at freeze, measured by `make measure-targets` on the frozen placement (`build/vpu_slice/4_place.odb`,
 flow of edfe39d, `runs/slice_second_signoff.rst`):
@@ -92,7 +92,7 @@ flow of edfe39d, `runs/slice_second_signoff.rst`):
 | Slice outline | 75.6 x 75.6 um, core 73.44 x 73.44 um (280 rows) |
 | Slice utilization, cells and banks over the core | 51.2% at synthesis, 54.0% after placement |
 | Top outline | 285.444 x 187.92 um less the 79.92 x 101.52 um notch |
-| Die area | 45,527 um2 |
+| Die area | 45,527 um2 (53,641 um2 for the rectangle that holds the notch) |
 
 The slice side was set at synthesis for 52%. Held to 52% of its placed area instead, the slice would be
 77.22 um (286 rows), and the outline formulas of `doc/floorplan.rst` with today's channels would give a die of

@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 75.6 um square, sized for 52% utilization of the frozen netlist at synthesis (51.2% measured).
+[[goal]]
+figure = "die_area_um2"
+max = 5716

@@ -1,9 +1,10 @@
 # BUMP SOURCES
 # Writes the [power] sources of signoff/bluster_vpu.toml: the SoC feeds each rail from flip-chip bumps with 16 um
 # pads at 50 um a rail, and the drop analysis takes source points along the M9 straps under each pad. VDD pads
-# sit in columns over VDD straps with rows at 25 + 50j um, and VSS pads in the columns halfway between, on VSS
-# straps, with rows at 50j um, so each rail's pads are 50 um apart and the two rails form a checkerboard. A pad
-# must lie wholly on the die; a pad over the notch keeps only the points that fall on a strap.
+# sit in columns over VDD straps and VSS pads in the columns halfway between, on VSS straps, both in rows at
+# 25 + 50j um, so each rail's pads are 50 um apart and both rails get the four rows that the die's height holds
+# (doc/floorplan.rst, "Bumps"). A pad must lie wholly on the die; a pad over the notch keeps only the points that
+# fall on a strap.
 #   DATABASE=build/bluster_vpu/6_final.odb openroad -exit scripts/bump_sources.tcl
 # The block between the markers in the configuration is replaced. A pad with no point on a strap of its rail, or
 # a rail without pads, stops the script.
@@ -71,7 +72,7 @@ foreach box $straps(VSS) {
 }
 set column(VSS) [lindex [lsort -real -index 0 $best] 0 1]
 set row(VDD) [expr {$pitch / 2}]
-set row(VSS) $pitch
+set row(VSS) [expr {$pitch / 2}]
 
 set block "# BUMPS: written by scripts/bump_sources.tcl from $database; do not edit by hand\n\[power\]\n"
 foreach rail {VDD VSS} {

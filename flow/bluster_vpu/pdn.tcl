@@ -31,8 +31,40 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # MEMORIES
+# M5 straps at 1.8 um over the memories, as over the slice's banks: joined to the top's M5 straps only where those
+# crossed them, every 5.4 um, the command queue macro dropped 2.75% against the top's 2.5% (runs/top_first_pass.rst).
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.096 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# MEMORY PIN COVERS
+# The memories' layouts are stubs, so each M4-M5 via over them would stand alone in the GDS.
+cover_macro_pins fakeram7_64x256 M4
+cover_macro_pins fakeregfile_64x64 M4
+
+# STRAPS AT THE OUTLINE
+# pdngen runs a few M5 straps and the westmost M9 strap up to 23 nm past the outline, where the SoC's own wiring
+# may lie. They are cut back to the outline.
+set design [ord::get_db_block]
+set die [$design getDieArea]
+set clipped 0
+foreach net {VDD VSS} {
+  foreach swire [[$design findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || ([$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
+          && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax])} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+        [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr clipped
+    }
+  }
+}
+puts "pdn: $clipped straps cut back to the outline"

@@ -41,10 +41,38 @@ foreach name [instances_of vpu_slice] x $slice_x y $slice_y orientation {R0 MY M
 }
 
 # STAGING BUFFERS
-# Stacked at the spine side of the south-west region, with their pins facing the spine.
-set buffer_x [expr {$outer_strip + $slice - $macro_halo - 33.25}]
-foreach name [instances_of fakeram7_64x256] y [list $macro_halo [expr {2 * $macro_halo + 46.8}]] {
+# Stacked at the spine side of the south-west region, with their pins facing the spine. Each has a pin on every M4
+# track of two 12.3 um fields, so no rows are left between its pin edge and the spine, where every pin turns to M5
+# (doc/floorplan.rst, "Staging buffers"). Their bottom edges sit on the M4 pitch, so every pin is on a track.
+set buffer_x [expr {$outer_strip + $slice - $buffer_escape - 33.25}]
+set buffer_y [list $buffer_bottom [expr {$buffer_bottom + 46.8 + $buffer_gap}]]
+foreach name [instances_of fakeram7_64x256] y $buffer_y {
   place_macro -macro_name $name -orientation MY -location [list $buffer_x $y]
+}
+
+set x0 [expr {round(($buffer_x + 33.25) * 1000)}]
+set x1 [expr {round(($outer_strip + $slice) * 1000)}]
+set y1 [expr {round(([lindex $buffer_y 1] + 46.8 + $macro_halo) * 1000)}]
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+    continue
+  }
+  set site [$row getSite]
+  set pieces {}
+  if {[$box xMin] < $x0} {
+    lappend pieces [$box xMin] [expr {($x0 - [$box xMin]) / [$site getWidth]}]
+  }
+  if {[$box xMax] > $x1} {
+    lappend pieces $x1 [expr {([$box xMax] - $x1) / [$site getWidth]}]
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  foreach {x sites} $pieces {
+    odb::dbRow_create [ord::get_db_block] ${name}_$x $site $x [$box yMin] $orient HORIZONTAL $sites $spacing
+  }
 }
 
 # COMMAND QUEUE
@@ -59,8 +87,8 @@ place_macro -macro_name [instances_of fakeregfile_64x64] -orientation MY \
 proc place_edge_pins {patterns layer x y step_x step_y} {
   set size [expr {$step_x != 0 ? {0.024 0.256} : {0.256 0.024}}]
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      place_pin -pin_name [get_full_name $port] -layer $layer -location [list $x $y] -pin_size $size
+    foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
       set x [expr {$x + $step_x}]
       set y [expr {$y + $step_y}]
     }

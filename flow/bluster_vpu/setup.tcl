@@ -18,6 +18,9 @@ set outer_strip 4.32     ;# top rows beside S0 and S3, 3.24 um after the halo
 set notch_strip 10.044   ;# top rows between S1 and the notch
 set placed_utilization_max 70.0
 set macro_halo 1.08
+set buffer_escape 8.64   ;# um from the staging buffers' pin edge to the spine, 6.6 needed
+set buffer_bottom 2.16   ;# on the M4 pitch and the row height
+set buffer_gap 2.88      ;# between the two staging buffers
 
 # PLACEMENT
 set scan_chains 6
@@ -40,8 +43,3 @@ if {[info exists corners]} {
 # ROUTING
 set route_adjustments {M2-M7 0.25}
 set block_gds {build/vpu_slice/6_final.gds}
-
-# DETAILED ROUTE
-# The spine still had 5,300 markers after three passes, falling by a tenth a pass at ten minutes each, so the
-# router stops after its fourth pass and the markers are left to the next floorplan (runs/top_route.rst).
-set route_end_iteration 3

@@ -86,16 +86,21 @@ build/%/6_1_grt.odb: build/%/6_1_grt.hash
 	BLOCK=$* $(OPENROAD) flow/lib/global_route.tcl > $(@D)/6_1_grt.log 2>&1 || (tail -20 $(@D)/6_1_grt.log; exit 1)
 	@grep -E "^(slack|tns)|Total +[0-9]" $(@D)/6_1_grt.log | tail -6
 
-# The top repairs at SS alone up to here. Hold is then fixed at FF in a session of its own, and setup at SS again.
-$(TOP)/6_1_grt.hash: flow/lib/repair.tcl
+# The top repairs at SS alone up to here. Hold is then fixed in each mode and corner in a session of its own, the
+# fast corner first, and setup at SS in func last. A pin access check follows, ahead of detailed routing.
+$(TOP)/6_1_grt.hash: flow/lib/repair.tcl flow/lib/pin_access.tcl
 
 $(TOP)/6_1_grt.odb: $(TOP)/6_1_grt.hash
 	BLOCK=bluster_vpu $(OPENROAD) flow/lib/global_route.tcl > $(@D)/6_1_grt.log 2>&1 || (tail -20 $(@D)/6_1_grt.log; exit 1)
-	for corner in FF SS; do \
-	  BLOCK=bluster_vpu CORNER=$$corner $(OPENROAD) flow/lib/repair.tcl > $(@D)/6_1_repair_$$corner.log 2>&1 \
-	    || { tail -20 $(@D)/6_1_repair_$$corner.log; rm -f $@; exit 1; }; \
+	for pass in FF:func FF:shift SS:shift SS:func; do \
+	  corner=$${pass%:*}; mode=$${pass#*:}; \
+	  BLOCK=bluster_vpu CORNER=$$corner MODE=$$mode $(OPENROAD) flow/lib/repair.tcl > $(@D)/6_1_repair_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/6_1_repair_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	@grep -E "^(slack|tns)|Total +[0-9]" $(@D)/6_1_grt.log $(@D)/6_1_repair_*.log
+	BLOCK=bluster_vpu $(OPENROAD) flow/lib/pin_access.tcl > $(@D)/6_1_pin_access.log 2>&1 \
+	  || { tail -20 $(@D)/6_1_pin_access.log; rm -f $@; exit 1; }
+	@grep "^pin_access" $(@D)/6_1_pin_access.log
 
 # DETAILED ROUTE
 build/%/6_2_route.hash: build/%/6_1_grt.odb flow/lib/route.tcl $(OPEN) flow/%/setup.tcl FORCE
@@ -106,18 +111,19 @@ build/%/6_2_route.odb: build/%/6_2_route.hash
 	@grep -E "Total number of violations|DRT-0198" $(@D)/6_2_route.log | tail -1
 
 # ECO
-# Setup and slew are repaired at SS on the routed database by threshold swaps alone, which move no wire, and hold
-# is checked at FF. Each corner has a session of its own.
+# Threshold swaps alone, which move no wire, on the routed database: setup and slew at SS, then hold in each mode
+# at each corner, then a last report at both corners. Each pass is a session of its own.
 build/%/6_3_eco.hash: build/%/6_2_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(OPEN) flow/%/setup.tcl \
-		constraints/%.func.sdc FORCE
+		constraints/%.func.sdc constraints/%.shift.sdc FORCE
 	@flow/lib/stamp.sh $@ "DETAILED ROUTE" $(filter-out FORCE,$^)
 
 build/%/6_3_eco.odb: build/%/6_3_eco.hash
-	for corner in SS FF; do \
-	  BLOCK=$* CORNER=$$corner $(OPENROAD) flow/lib/eco.tcl > $(@D)/6_3_eco_$$corner.log 2>&1 \
-	    || { tail -20 $(@D)/6_3_eco_$$corner.log; rm -f $@; exit 1; }; \
+	for pass in setup:func:SS hold:func:FF hold:shift:FF hold:func:SS hold:shift:SS check:func:SS check:func:FF; do \
+	  set -- $$(echo $$pass | tr : ' '); \
+	  BLOCK=$* PASS=$$1 MODE=$$2 CORNER=$$3 $(OPENROAD) flow/lib/eco.tcl > $(@D)/6_3_eco_$$1_$$2_$$3.log 2>&1 \
+	    || { tail -20 $(@D)/6_3_eco_$$1_$$2_$$3.log; rm -f $@; exit 1; }; \
 	done
-	@grep -h "^eco:" $(@D)/6_3_eco_SS.log $(@D)/6_3_eco_FF.log
+	@grep -h "^eco:" $(@D)/6_3_eco_*.log | grep -v " -> "
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 build/%/6_final.hash: build/%/6_3_eco.odb flow/lib/final.tcl flow/lib/report.tcl $(OPEN) flow/%/setup.tcl \
@@ -194,12 +200,14 @@ ci-early-top: $(TOP)/1_synth.v
 bench:
 	$(SIGNOFF) run signoff/bluster_vpu.toml --only design,bench -j $(SIGNOFF_CORES) --out $(CI)/bluster_vpu-bench
 
-# Whole runs, the slice first, since the top's levels check reads the slice's verdict.
+# Whole runs, the slice first, since the top's levels check reads the slice's verdict, then the own checks and the
+# hand-off: latency simulation, bus plan, views and pin map.
 signoff: final-slice final-top
 	$(SIGNOFF) run signoff/vpu_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_slice
 	$(MAKE) bump-sources
 	$(SIGNOFF) run signoff/bluster_vpu.toml -j $(SIGNOFF_CORES) --out build/signoff/bluster_vpu
 	$(MAKE) own-checks
+	$(MAKE) latency bus-plan handoff pin-map
 
 # PICTURES
 # Committed under runs/; the boxes come from the database and klayout draws them.
@@ -305,3 +313,7 @@ measure-targets:
 	BLOCK=bluster_vpu DATABASE=$(TOP_DB) $(OPENROAD) scripts/measure_targets.tcl > $(CHECKS)/bluster_vpu/targets.log 2>&1 \
 	  || { tail -20 $(CHECKS)/bluster_vpu/targets.log; exit 1; }
 	@grep -E "^(SLVT|utilization|channel|IR drop|FAIL|measure_targets)" $(CHECKS)/bluster_vpu/targets.log
+
+# HAND-OFF
+# Bus plan, netlist latency simulation and the views for chip integration, one file each under mk/.
+include $(wildcard mk/*.mk)

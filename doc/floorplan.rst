@@ -174,7 +174,7 @@ in x.
      - S1 at y = 86.4, a multiple of 8.64
    * - South-west region height h
      - 101.52
-     - two staging buffers of 46.8 with 1.08 halos need 95.8, plan minimum 96
+     - two staging buffers of 46.8, 2.16 from the south edge and 2.88 apart, with 1.08 halos, need 99.7
    * - Outer strips (S0 west, S3 east)
      - 4.32
      - 3.24 of rows after the 1.08 halo
@@ -215,9 +215,9 @@ in x.
      - MY
      - west, on S2's back edge
    * - staging buffers A and B
-     - (45.59, 1.1) and (45.59, 48.96)
+     - (38.03, 2.16) and (38.03, 51.84)
      - MY
-     - pins east, facing the spine
+     - pins east, 8.64 from the spine
    * - command queue macro
      - (95.72, 158.88)
      - MY
@@ -226,6 +226,27 @@ in x.
 Because h is larger than s, S0 sits 26 um higher than S1. The top rows above S1 (25.9 um tall) and in the strips
 hold top logic and repeaters. The bottom row is removed and the row under the notch's south edge is cut back to the
 notch, since their VSS rail would lie on the outline, where pdngen drops its vias.
+
+Staging buffers
+---------------
+
+Each staging buffer (``fakeram7_64x256``) has all its pins on one edge on M4, and M1 to M4 are blocked over the
+macro, so every pin leaves the edge on M4. Read data (256 pins) and write data (256 pins) each take one field of
+12.29 um with a pin on every M4 track (0.048 um). Address, write enable, chip enable and clock are nine pins near
+the top edge.
+
+A wire that leaves such a field can only change track by a turn to M5. If the upper half of a field turns north
+and the lower half south, the outermost pins turning first, every turn takes an M5 track of its own, so a field
+needs 128 M5 tracks, or 6.14 um, beside its pin edge. The top's M5 straps (0.12 um pairs every 5.4 um) take about
+7% of the M5 tracks, which gives 6.6 um. In the first routed top the buffers stood 1.08 um (the halo) from the
+spine's rows, and 3,321 of the router's 3,446 markers lay within x = 70 to 90 um and y = 20 to 70 um, on the nets
+of the buffers' data pins (``runs/top_first_pass.rst``).
+
+We leave 8.64 um (160 sites) without rows between each buffer's pin edge and the spine, the halo included, so the
+pins turn in a space with no cell pins and no cell wiring. The pins face east because the spine side carries
+256 bits each way, against 128 on the AXI4 side. The buffers' lower edges sit at 2.16 and 51.84 um, on the M4
+pitch and the row height, so every pin is on a track, and the 2.88 um between them keeps A's address and control
+pins clear of B's read field. The south-west region keeps 36.95 um of rows west of the buffers for the DMA.
 
 Top pins
 --------
@@ -265,13 +286,29 @@ M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 at 10.8 um in the top regions
 wide (M8's widest) in pairs every 12.5 um over the whole block, so that a VDD strap runs under every VDD bump column
 and a VSS strap under every VSS column. Over each slice a macro grid puts M7 straps at 5.4 um, which join the
 slice's M6 straps below and M8 above. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.34 x 0.08 and
-0.114, since pdngen's own arrays break the kit's cut spacing. The staging buffers and the command queue take
-their M4 rails up to the M5 straps.
+0.114, since pdngen's own arrays break the kit's cut spacing. Over the staging buffers and the command queue,
+M5 straps 0.216 um wide at 1.8 um take their M4 rails up to M6, as over the slice's banks. Joined to the top's
+M5 straps only where those crossed them, every 5.4 um, the command queue dropped 2.75% on VSS against the top's
+2.5% share (``runs/top_first_pass.rst``).
 
-The SoC feeds each rail from flip-chip bumps with 16 um pads, 50 um apart a rail. The block's bump map puts VDD
-pads in columns over VDD straps, the first whole pad from the west edge, with rows at 25 + 50j um, and VSS pads
-in the columns halfway between, over VSS straps, with rows at 50j um: a checkerboard with each rail at 50 um. No
-pad stands over the notch. ``scripts/bump_sources.tcl`` writes the pads' source points (every 3 um along each
+The memories' layouts are empty stubs, so an M4 to M5 via over a memory would stand alone in the GDS, 0.096 um
+tall, which M4.W.3 forbids (an even multiple of the minimum width). The grid script draws a special wire over each
+M4 supply pin of every memory, at both levels, which on a real macro coincides with the pin. In the first top,
+1,016 such vias over the slices' banks failed M4.W.3.
+
+Bumps
+-----
+
+The SoC feeds each rail from flip-chip bumps with 16 um pads, 50 um apart a rail. Each pad then serves a 50 um
+square, and the engine's 45,527 um2 need at least 19 pads a rail. At about 220 mW (43.4 mW in the top's own cells
+and memories, ``runs/top_first_pass.rst``, and 44.1 mW in each slice, ``runs/slice_eco.rst``), or 0.31 A at
+0.7 V, that is about 16 mA a pad. Both rails carry the same current, so both need the same count.
+
+The first bump map put VDD rows at 25 + 50j um and VSS rows at 50j um. A 187.92 um die holds four rows of the
+first kind and three of the second, which gave 20 VDD pads and 13 VSS pads, and VSS dropped more (2.75% against
+2.54% on VDD). The map now puts VDD pads in columns over VDD straps, the first whole pad from the west edge, and
+VSS pads in the columns halfway between, over VSS straps, both in rows at 25 + 50j um. No pad stands over the
+notch. ``scripts/bump_sources.tcl`` writes the pads' source points (every 3 um along each
 strap of the rail under the pad) into the ``[power]`` table of the top's sign-off configuration, from the top's
 database. The slice is fed over its M6 pins, which is how the top feeds it.
 
@@ -287,6 +324,10 @@ The functional SDC holds ``scan_en`` at 0, which hides its net from ``repair_des
 hold repair: in the first routed slice ``scan_en`` drove all 826 ``SE`` pins from the port and one scan input
 missed hold at FF. From placement on, the flow reads that SDC with ``scan_en`` free and a 500 ps input delay, so
 the enable gets a buffer tree and the scan inputs hold buffers. Sign-off still holds it in each mode.
+
+At the top, ``repair_design`` gave ``scan_en``'s 4,500 loads 359 buffers, up to 27 in a row. After placement the
+clock tree script replaces them with a tree built by halving the loads along the longer side of their box: groups
+of at most 20 loads under a ``BUFx4``, and groups of at most 12 buffers under a ``BUFx8``, four levels in all.
 
 Every port but ``clk`` meets exactly one buffer (``flow/lib/port_buffers.tcl``): a port that meets anything else,
 a scan input on an ``SI`` pin, ``scan_en``, a scan output on the last flop of its chain, a strap or a port driven

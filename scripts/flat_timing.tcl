@@ -60,6 +60,11 @@ lappend crossings "command and response ports" [get_ports {cmd_* rsp_*}]
 lappend crossings "AXI4 ports" [get_ports m_axi_*]
 lappend crossings "AXI4-Lite ports" [get_ports {s_axil_* ctrl_rst_n}]
 lappend crossings "scan ports" [get_ports {scan_in* scan_out*}]
+# Func mode holds scan_en at 0, so its paths are timed in shift mode alone.
+if {$mode eq "shift"} {
+  lappend crossings "scan enable" [concat [get_ports scan_en] [get_pins u_slice*/scan_en]]
+}
+lappend crossings "resets and clock enable" [concat [get_ports {rst_n ctrl_clk_en}] [get_pins u_slice*/rst_n]]
 
 # A search frees the paths of the one before, so each gives back its slack and endpoint at once.
 proc worst_path {delay through} {

@@ -11,34 +11,122 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 
 # CONTROL CLOCK GATE
 # The tree builder balances the control clock gate with the slices, and puts a chain of delay buffers ahead of it
-# that clocks its registers about 400 ps after the others at SS. The gate is moved up the chain to the net where
-# its registers come nearest the mean of the core clock's, and the buffers left without a load are removed.
+# that clocks its registers about 400 ps after the others at SS. The gate is moved up the chain one buffer at a
+# time, measuring again after each move, until its registers are less than 10 ps after the mean of the core
+# clock's or the next move would leave them further ahead than they are behind. A single move picked from the
+# first measurement left them 59 ps late, and 48 ps after routing, which failed hold in shift mode at the AXI4-Lite
+# inputs.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-lassign [::clock_arrival::measure clk] name pins core_means
-lassign [::clock_arrival::measure clk_ctrl] name pins control_means
-set late [expr {([dict get $control_means SS] - [dict get $core_means SS]) * 1e12}]
+proc control_lateness {} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins core_means
+  lassign [::clock_arrival::measure clk_ctrl] name pins control_means
+  return [expr {([dict get $control_means SS] - [dict get $core_means SS]) * 1e12}]
+}
 set gate_pin [[ord::get_db_block] findITerm u_ctrl_cg.u_icg/CLK]
-set arrival [get_property [get_pins u_ctrl_cg.u_icg/CLK] arrival_max_rise]
-set chain {}
-set net [$gate_pin getNet]
-while {1} {
-  set driver [$net getFirstOutput]
+set late [control_lateness]
+puts [format "clock: control registers %.1f ps late" $late]
+while {$late > 10} {
+  set old [$gate_pin getNet]
+  set driver [$old getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     break
   }
-  set input [[$driver getInst] findITerm A]
-  set net [$input getNet]
-  lappend chain [list [expr {abs($arrival - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise] - $late)}] $net]
+  set step [expr {[get_property [get_pins u_ctrl_cg.u_icg/CLK] arrival_max_rise] \
+    - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
+  if {$step - $late > $late} {
+    break
+  }
+  set target [[[$driver getInst] findITerm A] getNet]
+  $gate_pin disconnect
+  $gate_pin connect $target
+  while {$old ne $target && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set buffer [[$old getFirstOutput] getInst]
+    set old [[$buffer findITerm A] getNet]
+    odb::dbNet_destroy [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  set late [control_lateness]
+  puts [format "clock: gate moved to %s, control registers %.1f ps late" [$target getName] $late]
 }
-set target [lindex [lsort -real -index 0 $chain] 0 1]
-set old [$gate_pin getNet]
-$gate_pin disconnect
-$gate_pin connect $target
-puts [format "clock: control registers %.1f ps late, gate moved to %s" $late [$target getName]]
-while {$old ne $target && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-  set buffer [[$old getFirstOutput] getInst]
-  set old [[$buffer findITerm A] getNet]
-  odb::dbNet_destroy [[$buffer findITerm Y] getNet]
-  odb::dbInst_destroy $buffer
+
+# SCAN ENABLE TREE
+# repair_design at placement gives scan_en's 4,500 loads 359 buffers, up to 27 in a row. They are replaced by a
+# tree of groups of at most 20 loads, each within a small box, under groups of at most 12 buffers, built from the
+# port's buffer, so that every load is at most four buffers from the port.
+proc split_groups {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]]
 }
+
+set design [ord::get_db_block]
+set root [[[$design findInst port_buffer_scan_en] findITerm Y] getNet]
+set loads {}
+set chain {}
+set nets [list $root]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend chain $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+}
+foreach inst $chain {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+}
+
+set level 0
+set master(0) [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set master(1) [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set fanout(0) 20
+set fanout(1) 12
+while {[llength $loads] > 1} {
+  set drivers {}
+  set index 0
+  foreach group [split_groups $loads $fanout([expr {min($level, 1)}])] {
+    set name scan_en_tree_${level}_$index
+    set buffer [odb::dbInst_create $design $master([expr {min($level, 1)}]) $name]
+    set net [odb::dbNet_create $design ${name}_net]
+    [$buffer findITerm Y] connect $net
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    foreach load $group {
+      [lindex $load 0] connect $net
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  puts "scan_en: level $level, [llength $drivers] buffers, [llength $chain] chain buffers removed"
+  set loads $drivers
+  incr level
+}
+foreach load $loads {
+  [lindex $load 0] connect $root
+}
+global_connect

@@ -3,12 +3,13 @@ read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 
 # CONSTRAINTS
-# The view is written without the port driver, which write_timing_model would add to every arc.
+# The view is written without the port driver and the output load, which write_timing_model would add to every
+# arc (the load only once timing has been updated, as the TT clock slew query does).
 set channel [open constraints/$block.func.sdc]
 set lines [split [read $channel] \n]
 close $channel
 set channel [open $build_dir/abstract.sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)\s}] \n]
 close $channel
 read_constraints $build_dir/abstract.sdc
 read_spef $build_dir/6_final.spef

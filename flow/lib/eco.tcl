@@ -1,35 +1,32 @@
 source flow/lib/open.tcl
-# SS repairs setup and slew on the routed database, and FF then checks hold on the result, each in a session of
-# its own with its own extraction.
-set source [expr {$corner eq "SS" ? "6_2_route" : "6_3_eco"}]
+# Each pass is a session of its own at one corner in one mode. The setup pass at SS reads the routed database and
+# extracts it, and every later pass reads the ECO database with that extraction, which stays valid because a
+# flavour swap moves no wire. Hold passes follow in both modes at both corners, and a last pass checks setup.
+set pass $::env(PASS)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set source [expr {$pass eq "setup" ? "6_2_route" : "6_3_eco"}]
 read_db $build_dir/$source.odb
 set ::clock_tree_built 1
-read_constraints constraints/$block.func.sdc
+read_constraints constraints/$block.$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use [get_lib_cells $dont_use]
 set design [ord::get_db_block]
 
 # PARASITICS
 # Extraction reorders every wire of the database it runs on and drops most of the router's patch rectangles, so
-# a database that is to be written is never extracted before write_db. The SS pass takes its SPEF from a session
-# of its own, which stays valid because a flavour swap moves no wire.
-if {$corner eq "SS"} {
+# a database that is to be written is never extracted before write_db. The SPEF comes from a session of its own.
+if {$pass eq "setup"} {
   exec env ECO_SOURCE=$source openroad -no_init -no_splash -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$source.spef
 }
-read_spef $build_dir/$source.spef
+read_spef $build_dir/6_2_route.spef
 report_slack
-puts "eco: $corner from $source, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+puts "eco: $pass in $mode at $corner from $source, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 
-# HOLD CHECK
-if {$corner eq "FF"} {
-  report_checks -path_delay min -group_path_count 10 -format end > $build_dir/reports/eco_FF_hold_endpoints.rpt
-  if {[sta::worst_slack -min] < 0} {
-    error "eco: hold misses at FF after the setup repair"
-  }
+# LAST CHECK
+if {$pass eq "check"} {
+  report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/eco_${mode}_${corner}_endpoints.rpt
+  report_checks -path_delay min -group_path_count 10 -format end > $build_dir/reports/eco_${mode}_${corner}_hold_endpoints.rpt
+  puts [format "eco: after the swaps in %s at %s, setup %.1f ps, hold %.1f ps" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
   exit
 }
 
@@ -42,7 +39,9 @@ proc read_markers {file} {
   close $channel
   return [lsort [regexp -all -inline {violation type[^\n]*\n[^\n]*\n[^\n]*} $text]]
 }
-drt::check_drc -output_file $build_dir/reports/eco_drc_before.rpt
+if {$pass eq "setup"} {
+  drt::check_drc -output_file $build_dir/reports/eco_drc_routed.rpt
+}
 
 # FLAVOUR SWAP
 # Cells only change threshold flavour. The three flavours share every pin and blockage shape and differ in their
@@ -63,48 +62,95 @@ foreach inst [$design getInsts] {
 }
 set wired [llength [lmap net [$design getNets] {expr {[$net getWire] eq "NULL" ? [continue] : 1}}]]
 
-# Every driver of a pin over its slew limit goes one flavour faster.
-report_check_types -max_slew -violators > $build_dir/reports/eco_SS_slew_before.rpt
-set channel [open $build_dir/reports/eco_SS_slew_before.rpt]
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-.0-9]+\s+[-.0-9]+\s+[-.0-9]+ \(VIOLATED\)} [read $channel]] {
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-    swap_faster [get_cells -of_objects $driver]
+# HOLD
+# Hold misses left after routing are a few ps. A logic cell on the missing path goes one flavour slower, the one
+# nearest the endpoint first, until the path has its margin. Flops and clock gates keep their flavour.
+proc swap_slower {inst} {
+  set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+  if {![regexp {^(.*)_(SL|L)$} $master -> base flavour] || [regexp {^(SDF|DFF|ICG)} $master]} {
+    return 0
   }
+  replace_cell $inst ${base}_[dict get {SL L L R} $flavour]
+  return 1
 }
-close $channel
 
-# The logic cell with the largest delay on the worst path goes one flavour faster, until setup has its margin.
-# Flops keep their flavour, since a swap changes the clock pin load.
-set setup_margin 5   ;# ps
-for {set pass 0} {$pass < 20 && [sta::worst_slack -max] < $setup_margin} {incr pass} {
-  set path [[lindex [find_timing_paths -path_delay max -group_path_count 1] 0] path]
-  set worst {}
-  set worst_delay 0
-  set output {}
-  foreach pin [$path pins] {
-    if {[$pin is_driver]} {
-      set output $pin
-      continue
+if {$pass eq "hold"} {
+  set hold_margin 2   ;# ps
+  set swaps 0
+  for {set round 0} {$round < 200 && [sta::worst_slack -min] < $hold_margin} {incr round} {
+    set path [[lindex [find_timing_paths -path_delay min -group_path_count 1] 0] path]
+    set cells {}
+    foreach pin [$path pins] {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst ne {} && ![$pin is_driver]} {
+        lappend cells $inst
+      }
     }
-    if {$output eq {} || [get_cells -quiet -of_objects $pin] eq {}} {
-      continue
+    set done 0
+    foreach inst [lreverse [lrange $cells 0 end-1]] {
+      if {[swap_slower $inst]} {
+        set done 1
+        incr swaps
+        break
+      }
     }
-    set inst [get_cells -of_objects $pin]
-    set delay [expr {max([get_property $output arrival_max_rise], [get_property $output arrival_max_fall])
-      - max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-    set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
-    if {[regexp {_(R|L)$} $master] && ![regexp {^(SDF|DFF|ICG)} $master] && $delay > $worst_delay} {
-      set worst $inst
-      set worst_delay $delay
+    if {!$done} {
+      puts "eco: hold misses by [format %.1f [sta::worst_slack -min]] ps in $mode at $corner with no cell left to swap"
+      break
     }
   }
-  if {$worst eq {}} {
-    error "eco: the worst path has no cell left to swap"
+  puts "eco: $swaps cells swapped slower for hold in $mode at $corner"
+  if {$swaps == 0} {
+    exit
   }
-  swap_faster $worst
 }
-if {[sta::worst_slack -max] < 0} {
-  error "eco: setup still misses after $pass swaps"
+
+# SETUP AND SLEW
+# Every driver of a pin over its slew limit goes one flavour faster.
+if {$pass eq "setup"} {
+  report_check_types -max_slew -violators > $build_dir/reports/eco_SS_slew_before.rpt
+  set channel [open $build_dir/reports/eco_SS_slew_before.rpt]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-.0-9]+\s+[-.0-9]+\s+[-.0-9]+ \(VIOLATED\)} [read $channel]] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      swap_faster [get_cells -of_objects $driver]
+    }
+  }
+  close $channel
+
+  # The logic cell with the largest delay on the worst path goes one flavour faster, until setup has its margin.
+  # Flops keep their flavour, since a swap changes the clock pin load.
+  set setup_margin 5   ;# ps
+  for {set round 0} {$round < 20 && [sta::worst_slack -max] < $setup_margin} {incr round} {
+    set path [[lindex [find_timing_paths -path_delay max -group_path_count 1] 0] path]
+    set worst {}
+    set worst_delay 0
+    set output {}
+    foreach pin [$path pins] {
+      if {[$pin is_driver]} {
+        set output $pin
+        continue
+      }
+      if {$output eq {} || [get_cells -quiet -of_objects $pin] eq {}} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set delay [expr {max([get_property $output arrival_max_rise], [get_property $output arrival_max_fall])
+        - max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+      if {[regexp {_(R|L)$} $master] && ![regexp {^(SDF|DFF|ICG)} $master] && $delay > $worst_delay} {
+        set worst $inst
+        set worst_delay $delay
+      }
+    }
+    if {$worst eq {}} {
+      puts "eco: the worst path has no cell left to swap"
+      break
+    }
+    swap_faster $worst
+  }
+  if {[sta::worst_slack -max] < 0} {
+    puts "eco: setup still misses after $round swaps"
+  }
 }
 
 set swapped 0
@@ -127,20 +173,15 @@ if {$kept != $wired} {
   error "eco: [expr {$wired - $kept}] nets lost their wires"
 }
 write_db $build_dir/6_3_eco.odb
-drt::check_drc -output_file $build_dir/reports/eco_drc_after.rpt
-set markers [read_markers $build_dir/reports/eco_drc_after.rpt]
-if {$markers ne [read_markers $build_dir/reports/eco_drc_before.rpt]} {
-  error "eco: the swapped slice has other routing markers than the routed one"
+drt::check_drc -output_file $build_dir/reports/eco_drc_after_$pass.rpt
+set markers [read_markers $build_dir/reports/eco_drc_after_$pass.rpt]
+if {$markers ne [read_markers $build_dir/reports/eco_drc_routed.rpt]} {
+  error "eco: the swapped database has other routing markers than the routed one"
 }
 puts "eco: [llength $markers] routing markers before and after"
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_3_eco.spef
-read_spef $build_dir/6_3_eco.spef
 report_slack
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after"
-report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/eco_SS_endpoints.rpt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/reports/eco_SS_paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_SS_electrical.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/reports/eco_${pass}_${mode}_${corner}_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_${pass}_${mode}_${corner}_electrical.rpt

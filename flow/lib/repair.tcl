@@ -1,7 +1,12 @@
 source flow/lib/open.tcl
 read_db $build_dir/6_1_grt.odb
 set ::clock_tree_built 1
-read_flow_constraints
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode eq "shift"} {
+  read_constraints constraints/$block.shift.sdc
+} else {
+  read_flow_constraints
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
@@ -9,21 +14,20 @@ foreach {layers adjustment} $route_adjustments {
 }
 set_dont_use [get_lib_cells $dont_use]
 
-# ONE CORNER
-# Hold is repaired at the fast corner, and setup at the slow corner afterwards without removing buffers, so that
-# the hold buffers stay.
+# ONE CORNER AND MODE
+# Hold is repaired in each mode at each corner, and setup last at the slow corner in func without removing
+# buffers, so that the hold buffers stay. In shift mode the control registers are timed on clk.
 estimate_parasitics -global_routing
 report_slack
-if {$corner eq "FF"} {
-  repair_timing -hold -hold_margin $hold_margin
-} else {
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+if {$corner eq "SS" && $mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 }
 global_route -start_incremental
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_$corner.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_${mode}_$corner.rpt
 
 estimate_parasitics -global_routing
 report_slack

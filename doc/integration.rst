@@ -1,0 +1,448 @@
+Integration notes
+=================
+
+Bluster-VPU is delivered as one hard block, ``bluster_vpu``, in ASAP7 for a 1.0 GHz core clock. It contains four
+copies of the hardened slice ``vpu_slice`` and the top's own logic and memories. The SoC places two copies of the
+block, each with the scalar RV32 core and its instruction cache in the notch of the outline. These notes give what
+the SoC needs to place and connect one copy. The ports, registers and reset behaviour are specified in
+*Bluster-VPU interface*, and the crossings between the slices and the spine inside the block are described in
+*Bus plan*.
+
+The block is not signed off. The slice passed its sign-off in run ``slice_eco``. The top's only whole sign-off
+run, ``top_first_pass``, failed on a route with open markers. The figures below name the run that produced them,
+and the open items are collected under Known misses and limitations.
+
+Outline and notch
+-----------------
+
+The outline is a rectangle with its north-east corner cut out. Coordinates are in um from the block's lower-left
+corner in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 285.444 x 187.92
+   * - Notch (north-east corner)
+     - 79.92 x 101.52, from x = 205.524 and y = 86.4
+   * - Outline corners
+     - (0, 0), (0, 187.92), (205.524, 187.92), (205.524, 86.4), (285.444, 86.4), (285.444, 0)
+   * - Area
+     - 45,527 um2 (53,641 um2 for the bounding box)
+   * - Signal layers
+     - M1 to M7
+   * - Supply layers at the boundary
+     - M8 (east-west) and M9 (north-south)
+
+The outline follows from the slice side (75.6 um), the spine width and the south-west region that holds the DMA
+staging buffers, as derived in *Floorplan and budgets*, section "Top outline". It was fixed at RTL freeze and has
+not changed since.
+
+The command pins are on the notch's south edge and the response pins on its west edge, so the scalar core should
+sit in the notch against its inner corner. The AXI4 manager is on the south edge towards the west corner, and the
+AXI4-Lite subordinate is on the west edge. We have not analysed the block in any orientation other than R0. A copy
+placed mirrored must take the bump map below mirrored with it.
+
+Pins
+----
+
+Every signal pin is a single rectangle drawn inward from the outline, 0.024 um wide and 0.256 um long, on M4
+for pins on a vertical edge and M5 for pins on a horizontal edge. There are 639 signal pins and no pin on the
+north or east edges. The tables below are generated from the routed top of ``top_first_pass`` by
+``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/6_final.odb OUTPUT=doc/pin_map_table.rst openroad -exit
+scripts/pin_map.tcl``). The last one gives the supply straps that the bumps land on.
+
+.. include:: pin_map_table.rst
+
+The command pins start 1 um east of the notch's inner corner and cover 12.5 um of its south edge, and the
+response pins start 1 um north of it and cover 6.3 um of its west edge. The clock, resets and test pins sit
+together on the south edge under the spine, from x = 80.9 um. ``m_axi_rst_n`` is placed with the AXI4 pins and
+``ctrl_rst_n`` with the AXI4-Lite pins, since each resets the logic behind those ports.
+
+Note that the bits of most buses are not in index order along the edge (bit order "mixed" above), and the buses of
+one interface are interleaved. The SoC must take each pin's position from the LEF or DEF and not from a formula.
+
+Constant and unused ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some outputs are constant by design and some inputs are never read. The inputs must still be driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Value or use
+     - Reason
+   * - ``m_axi_araddr[3:0]``, ``m_axi_awaddr[3:0]``
+     - 0
+     - beats are 16 bytes at 16-byte aligned addresses
+   * - ``m_axi_arlen[7:4]``, ``m_axi_awlen[7:4]``
+     - 0
+     - at most 16 beats a burst
+   * - ``m_axi_arsize``, ``m_axi_awsize``
+     - 4
+     - 16-byte beats
+   * - ``m_axi_arburst``, ``m_axi_awburst``
+     - 1 (INCR)
+     -
+   * - ``m_axi_arid``, ``m_axi_awid``
+     - 0
+     - one ID
+   * - ``rsp_data[7:6]``, ``rsp_data[31:16]``
+     - 0
+     - response word format
+   * - ``s_axil_bresp[0]``, ``s_axil_rresp[0]``
+     - 0
+     - OKAY or SLVERR only
+   * - ``m_axi_bid``, ``m_axi_rid``, ``m_axi_rlast``
+     - not read
+     - one ID, in order, and the manager counts its own read beats
+   * - ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``
+     - not read
+     - 32-bit registers
+
+These are the entries of the top's sign-off allow list. They were added after ``top_first_pass``, whose
+structure check failed on them, and no sign-off run of the top has read them yet.
+
+Power and bumps
+---------------
+
+The block has one supply domain, VDD and VSS, with no power switches. The top's grid ends in M8 and M9 straps,
+2.0 um wide, in VDD and VSS pairs every 12.5 um over the whole outline except the notch
+(``flow/bluster_vpu/pdn.tcl``). The SoC connects its bumps to the M9 straps. The slices take their supply from the
+top's grid through their M6 straps, so the SoC never connects to a slice directly.
+
+The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD and VSS in a checkerboard. A pad
+stands only where it lies wholly on the die over a strap of its own rail, and none stands over the notch. The
+sources are written by ``scripts/bump_sources.tcl`` from the routed top into the ``[power]`` table of the top's
+sign-off configuration (20 VDD and 13 VSS pads, 114 and 78 source points, run ``top_first_pass``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad columns, x (um)
+     - Pad rows, y (um)
+     - Pads
+   * - VDD
+     - 15.9, 65.9, 115.9, 165.9
+     - 25, 75, 125, 175
+     - 16
+   * - VDD
+     - 215.9, 265.9
+     - 25, 75
+     - 4
+   * - VSS
+     - 38.5, 88.5, 138.5, 188.5
+     - 50, 100, 150
+     - 12
+   * - VSS
+     - 238.5
+     - 50
+     - 1
+
+Pad centres are in the block's R0 coordinates. VDD columns stand on VDD straps (centres at 3.4 + 12.5k um) and VSS
+columns on VSS straps (1.0 + 12.5k um). The M8 and M9 straps end at y = 179.4 um (VDD) and 177.0 um (VSS), so
+the top row of VDD pads reaches a strap over its lower 12.4 um only. A bump map with other positions must keep each
+pad over a strap of its rail, and the drop must then be analysed again.
+
+The 3% static drop of the specification is shared as 2.5% for the top and 0.5% inside a slice. The analysis takes
+4 mW for each scratchpad macro, 6 mW for each staging buffer and 2 mW for the command queue macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop, top
+     - 2.54% (VDD), 2.75% (VSS), against 2.5%
+     - ``top_first_pass``
+   * - Static drop, slice
+     - 0.25%, against 0.5%
+     - ``slice_eco``
+   * - Both levels
+     - 2.99%, against 3%
+     - ``make measure-targets``, record *Own checks on the routed levels*
+   * - Power on the workload
+     - 43.4 mW for the top's own cells and macros, 44.1 mW a slice (38.1 mW of it in the macros)
+     - ``top_first_pass``, ``slice_eco``
+
+The slice's Liberty views carry no power, so the top's figure leaves out the slices. Adding the four slices gives
+about 220 mW for the engine on the workload.
+
+Clocks
+------
+
+``clk`` is the only clock input, and the block has no divider of its own. The 500 MHz control clock ``clk_ctrl``
+is made inside by an integrated clock gate on ``clk``, enabled by ``ctrl_clk_en``, and it clocks only the
+AXI4-Lite subordinate and its registers. ``ctrl_clk_en`` gives the phase of the SoC's own 500 MHz control clock.
+It must be high in every ``clk`` cycle that ends on a rising edge of the SoC's control clock, and low in the
+others, so it toggles every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` rising edge (ns)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - SoC control clock
+     - rises
+     -
+     - rises
+     -
+     - rises
+   * - ``ctrl_clk_en`` in the cycle that ends at this edge
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``clk_ctrl`` inside the block
+     - pulse
+     -
+     - pulse
+     -
+     - pulse
+
+The SoC's AXI4-Lite manager must therefore launch and sample on the ``clk`` edges that carry a ``clk_ctrl`` pulse.
+The constraints define ``clk_ctrl`` as a generated clock at the gate output with a 2 ns period, and ``ctrl_clk_en``
+is timed as a ``clk`` input with 550 ps of input delay.
+
+Port delays in the constraints count from the mean arrival of each clock at the block's registers, not from the
+``clk`` pin. The Liberty view of the block carries the insertion delay. The flow moves the control clock gate so
+that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 45.3 ps of clock
+slew at TT and 49.1 ps of skew at the port registers, against 60 ps and 50 ps (``top_first_pass``).
+
+In shift mode ``clk`` runs at 100 MHz. The clock gate is open while ``scan_en`` is 1, so the control registers
+shift on ``clk`` whatever ``ctrl_clk_en`` does, and no ``clk_ctrl`` is defined.
+
+Resets
+------
+
+Every reset is synchronous and active low, and each is sampled by one register at the top before it reaches the
+logic. What each one clears and keeps, and which ports hold off transfers while it acts, is specified in
+*Bluster-VPU interface*, section "Clocks and resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Input delay (max)
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 550 ps
+     - the core: command queue, sequencer, DMA engine, responses, status registers, slice pipelines
+   * - ``ctrl_rst_n``
+     - ``clk_ctrl``
+     - 800 ps
+     - the AXI4-Lite transfer in progress and the SCRATCH register
+   * - ``m_axi_rst_n``
+     - ``clk``
+     - 550 ps
+     - the AXI4 channel registers and the drain counts
+
+``m_axi_rst_n`` must be asserted only when the L2 side of the AXI4 port is reset too, for example at power-on.
+After a core reset alone, the AXI4 manager completes the transfers it owes to L2. ``ctrl_rst_n`` is also the reset
+of the SoC's control bus and must be driven from the SoC's control clock domain.
+
+Scan
+----
+
+Scan is full, with 22 chains. ``scan_in[i]`` and ``scan_out[i]`` are the two ends of chain i. Chains 0 to 5 hold
+the top's own flops, and chains 6 + 4k to 9 + 4k those of slice k. ``scan_mode`` is 1 throughout test and 0 in
+functional operation, and ``scan_en`` selects shift. While ``scan_mode`` is 1 no memory is read or written,
+so the scratchpad keeps its contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops a chain
+   * - 0 to 4
+     - top
+     - 751
+   * - 5
+     - top
+     - 747
+   * - 6 + 4k to 8 + 4k (k = 0 to 3)
+     - slice k
+     - 207
+   * - 9 + 4k
+     - slice k
+     - 205
+
+The chains hold 7,806 flops in all. Each scan flop has only an inverting output, and every chain has an odd
+length, so each ``scan_out`` bit gives the inverse of the bit shifted in. Every chain was shifted intact through
+the final netlists by ``make scan-shift``, as recorded in *Own checks on the routed levels*, section "Scan shift".
+
+Port budgets
+------------
+
+.. include:: port_budgets_table.rst
+
+In functional mode the input and output delays are taken from ``clk`` for the command, response, AXI4, reset,
+``ctrl_clk_en`` and scan ports, and from ``clk_ctrl`` for the AXI4-Lite ports and ``ctrl_rst_n``. The command and
+response ports get 450 ps of the 1 ns cycle outside the block, since the core sits in the notch. The AXI4 ports get
+550 ps, since L2 is across the die. The AXI4-Lite ports get 800 ps of the 2 ns control period. Every other port
+gets 550 ps. Minimum delays are 0, so the block's hold checks assume that no input changes before the mean clock
+arrival at its registers. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 10 fF. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps, with 5% on-chip variation.
+
+In shift mode every port except ``clk`` and ``scan_mode`` gets 3 ns of the 10 ns cycle as input or output delay.
+``scan_mode`` is held at 1, and ``scan_en`` is timed like any other input.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Corners or modes
+   * - GDS, assembled
+     - ``bluster_vpu`` with the four slices merged in
+     -
+   * - Verilog netlist
+     - ``bluster_vpu``, ``vpu_slice``
+     -
+   * - SPEF
+     - ``bluster_vpu``, ``vpu_slice``
+     - SS, TT, FF
+   * - SDC
+     - ``bluster_vpu``, ``vpu_slice``
+     - func, shift
+   * - LEF abstract
+     - ``vpu_slice``, ``bluster_vpu``
+     -
+   * - Liberty
+     - ``vpu_slice``, ``bluster_vpu``
+     - SS, TT, FF
+   * - Port budgets, SDC
+     - ``bluster_vpu``, ``vpu_slice``
+     - func
+
+The corners are those of the kit's standard-cell libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Voltage
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V
+     - 25 C
+     - clock slew, and the macros' only view
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Each Liberty view is written from the routed level with its extracted parasitics, one corner a session, from a copy
+of the functional SDC without ``set_driving_cell``. Written with several corners loaded, the fast view would take
+the slow clock-to-output, and with the port driver in the SDC every arc would carry the driver's delay. The SoC
+must therefore add its own drivers and loads. The kit's extraction rules hold a single RC model, so the SPEF
+files of the three corners carry the same parasitics.
+
+The kit ships no layout for the SRAM macros (``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeram7_64x256``),
+so their cells in the GDS are empty and the SoC's stream must be completed with the real macro layouts.
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros have a typical view only. Every figure that rests on them is an estimate:
+
+- Timing through a macro at SS and FF, which uses the TT view with a 10% derate. This covers the slice's ``wr_in``
+  budget, which ends at the bank write pins, and the top's paths through the staging buffers and the command
+  queue.
+- The Liberty views of both levels at SS and FF, where their arcs pass through a macro.
+- Static IR drop and power, which take fixed macro powers instead of the macros' own.
+
+Known misses and limitations
+----------------------------
+
+Each row names the run that gave the figure. A row is replaced when a later run closes it or changes its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Top routing
+     - 3,446 router markers after four passes, nearly all east of the staging buffers' pin edge (x 70 to 90 um,
+       y 20 to 70 um)
+     - 0
+     - ``top_first_pass``
+   * - Top LVS
+     - 37 shorts among ``u_dma.u_stage_b.rd_out``, ``u_dma.stage_wd`` and the supplies, in the same pin field
+     - 0
+     - ``top_first_pass``
+   * - Top DRC
+     - 1,481 markers, from M4 and M5 spacing in the same pin field and from 1,016 M4.W.3 markers by the
+       slices' back-edge M4 pins
+     - 0
+     - ``top_first_pass``
+   * - Top setup, func at SS
+     - -7.6 ps on 10 endpoints (``u_cmd_queue.head_valid_reg`` to ``u_dma.credit_q[1]_reg``)
+     - 0
+     - ``top_first_pass``
+   * - Top hold, func
+     - -6.3 ps at FF on two ``u_stage_b`` address pins, -5.1 ps at SS on ``cmd_data[27]``
+     - 0
+     - ``top_first_pass``
+   * - Top hold, shift
+     - -47.4 ps on 83 to 120 AXI4-Lite and ``ctrl_rst_n`` endpoints, which the flow does not repair
+     - 0
+     - ``top_first_pass``
+   * - Top slew
+     - 19 pins over their limit at SS, worst 809 ps against 320 ps, in the staging buffers' pin field
+     - 0 pins
+     - ``top_first_pass``
+   * - Top static drop
+     - 2.54% (VDD) and 2.75% (VSS) at the command queue macro (99.9, 172.8 um)
+     - 2.5%
+     - ``top_first_pass``
+   * - Flat timing, func at SS
+     - hold -1.5 ps on ``cmd_data[27]``, setup -6.6 ps on ``scan_out[20]`` (a path that only shift mode uses)
+     - 0
+     - own checks, record *Own checks on the routed levels*
+   * - Flat timing, shift
+     - hold -43.2 ps at SS and -33.7 ps at FF on the AXI4-Lite ports
+     - 0
+     - own checks, same record
+   * - Slice inside the top
+     - the top was placed on the slice's views from before its ECO, and its GDS holds that slice, so the top's
+       check of both levels waits for a rebuild
+     - same slice
+     - ``top_first_pass``, ``slice_eco``
+   * - Pin order
+     - the bits of 18 buses, among them ``cmd_data``, ``rsp_data`` and the AXI4 data buses, are not in index order
+       along the edge, because the pin script orders each group by the tool's port handles and not by name
+     -
+     - ``top_first_pass``, ``scripts/pin_map.tcl``
+   * - VSS strap at the west edge
+     - the M9 strap at x = 0 to 2.0 um reaches 0.009 um past the outline at both ends (y = -0.009 to 187.929 um)
+     - inside the outline
+     - ``top_first_pass``
+
+The slice itself is signed off (SIGNOFF PASS in ``slice_eco``, setup +9.2 ps at SS, hold +7.0 ps at FF). The
+top's failures and their causes are recorded in *Top: first pass to GDS and sign-off*.

@@ -130,8 +130,11 @@ build/%/6_final.hash: build/%/6_3_eco.odb flow/lib/final.tcl flow/lib/report.tcl
 		constraints/%.func.sdc FORCE
 	@flow/lib/stamp.sh $@ ROUTING $(filter-out FORCE,$^)
 
-# Timing is reported in one session a corner, as sign-off reads it.
-build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef: build/%/6_final.hash
+# Timing is reported in one session a corner, as sign-off reads it. The GDS is written last and stands for the
+# stage: make took the other outputs of a pattern rule with several targets for out of date on every run.
+build/%/6_final.odb build/%/6_final.v build/%/6_final.spef: build/%/6_final.gds ;
+
+build/%/6_final.gds: build/%/6_final.hash
 	BLOCK=$* $(OPENROAD) flow/lib/final.tcl > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; exit 1)
 	for corner in SS FF; do \
 	  BLOCK=$* CORNER=$$corner $(OPENROAD) flow/lib/report.tcl > $(@D)/6_report_$$corner.log 2>&1 \

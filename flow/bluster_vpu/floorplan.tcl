@@ -103,5 +103,12 @@ place_edge_pins {rsp_*} M4 [expr {$notch_x - 0.128}] [expr {$notch_y + 1.02}] 0 
 place_edge_pins {m_axi_*} M5 1.02 0.128 0.096 0
 place_edge_pins {s_axil_* ctrl_rst_n} M4 0.128 30.012 0 0.192
 
-# Clock, reset and scan on the south edge of the spine
-place_edge_pins {clk rst_n ctrl_clk_en scan_en scan_mode scan_in* scan_out*} M5 [expr {$spine_x + 1.02}] 0.128 0.192 0
+# Clock, reset and scan on the south edge of the spine. S3's chains (18 to 21) leave from the south edge of the
+# channel between S2 and S3: from the spine, the 150 um to S3 missed setup in func mode by 6.6 ps in flat timing
+# (runs/own_checks_routed.rst).
+set far_scan [concat [lmap bit {18 19 20 21} {string cat scan_in\[$bit\]}] [lmap bit {18 19 20 21} {string cat scan_out\[$bit\]}]]
+set near_scan [lmap name [lsort -dictionary [lmap port [get_ports {scan_in* scan_out*}] {get_full_name $port}]] {
+  expr {$name in $far_scan ? [continue] : $name}
+}]
+place_edge_pins [concat {clk rst_n ctrl_clk_en scan_en scan_mode} $near_scan] M5 [expr {$spine_x + 1.02}] 0.128 0.192 0
+place_edge_pins $far_scan M5 [expr {[lindex $slice_x 2] + $slice + 1.02}] 0.128 0.192 0

@@ -361,6 +361,15 @@ the slow clock-to-output, and with the port driver in the SDC every arc would ca
 must therefore add its own drivers and loads. The kit's extraction rules hold a single RC model, so the SPEF
 files of the three corners carry the same parasitics.
 
+``write_timing_model`` relates arcs to clock ports only, and ``clk_ctrl`` is generated inside the block on the
+control clock gate. The views of ``bluster_vpu`` are therefore written with the AXI4-Lite registers timed on
+``clk`` through the gate, and the SoC must apply the 2 ns period of those ports itself, for example with a
+multicycle path of 2 on ``s_axil_*`` and ``ctrl_rst_n``. The mode SDC files in ``sdc/`` source the sign-off
+command's ``sdc.tcl`` for their budgets against the mean clock arrival. The files in ``budgets/`` give the same
+delays against the clock alone and need nothing else.
+
+The top's LEF abstract blocks the L-shaped outline only, so the notch is free for the scalar core.
+
 The kit ships no layout for the SRAM macros (``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeram7_64x256``),
 so their cells in the GDS are empty and the SoC's stream must be completed with the real macro layouts.
 

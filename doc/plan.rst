@@ -90,6 +90,12 @@ clock gate ``u_ctrl_cg`` enabled by ``ctrl_clk_en``. There is one clock tree and
 Functional clock gates use the same wrapper with the test enable tied to ``scan_en``, and each gate's enable is
 ORed with its domain's reset so that gated registers see the synchronous reset.
 
+The tree builder balances the control clock gate against the slices and puts a chain of delay buffers ahead of
+it, which clocks the AXI4-Lite registers about 370 ps after the core registers. Since the two clocks are
+synchronous and shift mode times both on ``clk``, the clock tree script moves the gate up that chain one buffer
+at a time, measuring the registers' mean arrival after each move, until the control registers are as near the
+core registers' mean as a buffer allows (16 ps late in the second routed top, ``runs/top_second_pass.rst``).
+
 Each reset input is registered once at the top (``rst_q``, ``ctrl_rst_q`` on ``clk_ctrl``, ``link_rst_q``) and
 the registered copies reset the logic. Each slice gets its own copy of ``rst_q`` registered again at the top.
 Outputs that accept a transfer are gated with the registered reset, so no port accepts a transfer in a cycle in

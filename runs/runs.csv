@@ -42,3 +42,8 @@ top_first_pass,bluster_vpu,final (extracted),-7.6,-24.0,-6.3,0,3446,30528
 slice_eco,vpu_slice,eco (flavour swaps; extracted),9.7,0.0,4.7,0,0,3016
 slice_eco,vpu_slice,signoff,9.2,,7.0,,0,1856
 top_first_pass,bluster_vpu,signoff,-7.6,,-47.4,,1481,4160
+slice_third_pass,vpu_slice,place,39.6,0.0,,,,2910
+slice_third_pass,vpu_slice,global route,10.1,0.0,8.1,0,,
+slice_third_pass,vpu_slice,detailed route,,,,,0,3016
+slice_third_pass,vpu_slice,eco (flavour swaps; extracted),9.1,0.0,4.6,0,0,3016
+slice_third_pass,vpu_slice,signoff,7.7,,6.9,,0,

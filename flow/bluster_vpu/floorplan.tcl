@@ -83,11 +83,15 @@ place_macro -macro_name [instances_of fakeregfile_64x64] -orientation MY \
 
 # PINS
 # Pins follow each other along an edge at a fixed step from a start on the track grid. A pin's centre sits half
-# its length inside the outline.
+# its length inside the outline. An M5 pin on a horizontal edge skips the M5 strap pairs and 0.1 um beside them,
+# since its wire leaves upright on M5: pins under the straps were shorted to VSS in the first routed top.
 proc place_edge_pins {patterns layer x y step_x step_y} {
   set size [expr {$step_x != 0 ? {0.024 0.256} : {0.256 0.024}}]
   foreach pattern $patterns {
     foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+      while {$layer eq "M5" && fmod($x - $::m5_strap_offset + 0.112 + 5.4, 5.4) < 0.536} {
+        set x [expr {$x + $step_x}]
+      }
       place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
       set x [expr {$x + $step_x}]
       set y [expr {$y + $step_y}]

@@ -21,6 +21,9 @@ set macro_halo 1.08
 set buffer_escape 8.64   ;# um from the staging buffers' pin edge to the spine, 6.6 needed
 set buffer_bottom 2.16   ;# on the M4 pitch and the row height
 set buffer_gap 2.88      ;# between the two staging buffers
+# M5 strap pairs (0.312 um) every 5.4 um, placed so that the nearest to a slice edge on the top's side is 1.46 um
+# away (S0's and S1's back edges) and S3's back edge has 2.2 um
+set m5_strap_offset 2.544
 
 # PLACEMENT
 set scan_chains 6

@@ -40,7 +40,8 @@ while {$late > 10} {
   set target [[[$driver getInst] findITerm A] getNet]
   $gate_pin disconnect
   $gate_pin connect $target
-  while {$old ne $target && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+  while {$old ne $target && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0
+      && [$old getFirstOutput] ne "NULL"} {
     set buffer [[$old getFirstOutput] getInst]
     set old [[$buffer findITerm A] getNet]
     odb::dbNet_destroy [[$buffer findITerm Y] getNet]
@@ -67,7 +68,11 @@ proc split_groups {points size} {
 }
 
 set design [ord::get_db_block]
-set root [[[$design findInst port_buffer_scan_en] findITerm Y] getNet]
+set port_loads [[[$design findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  error "scan_en does not meet exactly one buffer"
+}
+set root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 set loads {}
 set chain {}
 set nets [list $root]

@@ -74,7 +74,9 @@ to the first register, macro pin or port on each side, and crosses a slice only 
   ``make flat-timing``, in modes ``func`` and ``shift`` at SS and FF. S3's traffic in each direction is
   exactly the traffic through S2's feedthroughs in that direction, so the two feedthrough rows take S3's
   figures, and the script checks that the report's combined feedthrough figure is the worse of the two.
-- The flat timing script has no crossing for the clock and reset rows, so their slack is shown as not timed.
+- The clock row has no flat crossing, since the clock's own timing is the tree's, which sign-off's clock checks
+  judge, so its slack is shown as not timed. The reset row takes the flat crossing of the resets and the control
+  clock enable.
 
 The script stops with a message, and writes no table, when a database, netlist or report is missing, when a
 report line does not parse, when a report ends early, or when a station is not in the final netlist.

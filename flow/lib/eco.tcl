@@ -142,9 +142,16 @@ if {$pass eq "setup"} {
         set worst_delay $delay
       }
     }
+    # With no logic cell left, the launching flop goes one flavour faster, and the check passes time the tree's
+    # new loads at both corners.
     if {$worst eq {}} {
-      puts "eco: the worst path has no cell left to swap"
-      break
+      set launch [get_cells -quiet -of_objects [lindex [$path pins] 0]]
+      if {$launch eq {} || ![swap_faster $launch]} {
+        puts "eco: the worst path has no cell left to swap"
+        break
+      }
+      puts "eco: launching flop [get_full_name $launch] swapped faster"
+      continue
     }
     swap_faster $worst
   }

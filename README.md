@@ -18,6 +18,8 @@ cells (green), flops (blue) and buffers (yellow). The notch at the north-east co
 - `doc/plan.rst`: hierarchy, memories, clocking, pipeline, issue rules, DMA.
 - `doc/floorplan.rst`: outlines, macro and pin placement, power grid and slice port budgets, derived.
 - `doc/design_review.rst`: the review findings, their fixes and the run that covers each.
+- `doc/bus_plan.rst`: every crossing's width, layers, repeaters, stations and worst flat slack.
+- `doc/integration.rst`: what chip integration needs to place and connect the engine.
 - `runs/`: the runs table (`runs/runs.csv`) and a record of each run that decided something.
 
 ## Targets
@@ -115,7 +117,10 @@ signed off.
 | `make final-slice`, `make final-top` | clock tree, routing, post-route ECO, GDS and views of one level |
 | `make bump-sources` | the top's bump source points for the drop analysis, written into `signoff/bluster_vpu.toml` |
 | `make own-checks` | scan shift, four-state reset, flat timing and target measurements |
-| `make signoff` | every level to GDS, a whole `signoff run` of each, then the own checks (hours) |
+| `make latency` | the final netlists of both levels run ALU, MUL and DOT commands, and the issue to write latency is checked against its bound |
+| `make bus-plan` | the bus plan's table (`doc/bus_plan_table.rst`) from both routed levels and the flat timing reports |
+| `make handoff`, `make pin-map` | the views for chip integration under `build/handoff/` (GDS, netlists, SPEF, SDC, LEF, Liberty, budgets), and the pin tables of `doc/integration.rst` |
+| `make signoff` | every level to GDS, a whole `signoff run` of each, the own checks, then the hand-off targets above (hours) |
 | `make pictures` | the layout pictures under `runs/` |
 
 `build/` holds every generated file and can be removed at any time.

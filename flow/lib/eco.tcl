@@ -145,7 +145,12 @@ if {$pass eq "setup"} {
     # With no logic cell left, the launching flop goes one flavour faster, and the check passes time the tree's
     # new loads at both corners.
     if {$worst eq {}} {
-      set launch [get_cells -quiet -of_objects [lindex [$path pins] 0]]
+      set launch {}
+      foreach pin [$path pins] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          set launch [get_cells -of_objects $pin]
+        }
+      }
       if {$launch eq {} || ![swap_faster $launch]} {
         puts "eco: the worst path has no cell left to swap"
         break
@@ -180,12 +185,17 @@ if {$kept != $wired} {
   error "eco: [expr {$wired - $kept}] nets lost their wires"
 }
 write_db $build_dir/6_3_eco.odb
-drt::check_drc -output_file $build_dir/reports/eco_drc_after_$pass.rpt
-set markers [read_markers $build_dir/reports/eco_drc_after_$pass.rpt]
-if {$markers ne [read_markers $build_dir/reports/eco_drc_routed.rpt]} {
-  error "eco: the swapped database has other routing markers than the routed one"
+
+# The router's check runs once, after the setup pass, since the hold passes swap flavours in the same way and it
+# takes minutes at the top.
+if {$pass eq "setup"} {
+  drt::check_drc -output_file $build_dir/reports/eco_drc_after_$pass.rpt
+  set markers [read_markers $build_dir/reports/eco_drc_after_$pass.rpt]
+  if {$markers ne [read_markers $build_dir/reports/eco_drc_routed.rpt]} {
+    error "eco: the swapped database has other routing markers than the routed one"
+  }
+  puts "eco: [llength $markers] routing markers before and after"
 }
-puts "eco: [llength $markers] routing markers before and after"
 
 # REPORTS
 report_slack

@@ -274,15 +274,25 @@ Top pins
      - west edge, from y = 30
      - M4
      - 0.192
-   * - ``clk``, ``rst_n``, ``ctrl_clk_en``, ``scan_*``
+   * - ``clk``, ``rst_n``, ``ctrl_clk_en``, ``scan_*`` of the top's chains and S0 to S2
      - south edge under the spine
      - M5
      - 0.192
+   * - ``scan_in[21:18]``, ``scan_out[21:18]`` (S3's chains)
+     - south edge of the channel between S2 and S3
+     - M5
+     - 0.192
+
+Each group of pins is in bit order. A pin on M5 skips the top's M5 strap pairs and 0.1 um beside them, since its
+wire leaves the edge upright on M5. S3's chains leave from the channel between S2 and S3, because from the spine
+the 150 um to S3 missed setup in func mode by 6.6 ps in flat timing.
 
 Top power grid
 --------------
 
-M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 at 10.8 um in the top regions, and M8 and M9 straps 2.0 um
+M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 at 10.8 um in the top regions (the M5 pairs at an offset of
+2.544 um, so that none runs within 1.4 um of a slice edge on the top's side, where the tie cells of the unused
+feedthrough inputs reach the slices' M6 pins), and M8 and M9 straps 2.0 um
 wide (M8's widest) in pairs every 12.5 um over the whole block, so that a VDD strap runs under every VDD bump column
 and a VSS strap under every VSS column. Over each slice a macro grid puts M7 straps at 5.4 um, which join the
 slice's M6 straps below and M8 above. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.34 x 0.08 and

@@ -74,13 +74,30 @@ proc swap_slower {inst} {
   return 1
 }
 
+# The pins of a path's data part, from the launching pin to the endpoint. OpenSTA lists a path from its endpoint
+# back to the clock source, so the launching flop's clock pin and the tree behind it are cut off, and a swap can
+# never touch a clock buffer.
+proc data_pins {end} {
+  set pins [[$end path] pins]
+  if {[get_full_name [lindex $pins 0]] ne [get_full_name [$end pin]]} {
+    set pins [lreverse $pins]
+  }
+  set data {}
+  foreach pin $pins {
+    if {[catch {get_property $pin lib_pin_name} name] == 0 && $name eq "CLK" && ![$pin is_driver]} {
+      break
+    }
+    lappend data $pin
+  }
+  return [lreverse $data]
+}
+
 if {$pass eq "hold"} {
   set hold_margin 2   ;# ps
   set swaps 0
   for {set round 0} {$round < 200 && [sta::worst_slack -min] < $hold_margin} {incr round} {
-    set path [[lindex [find_timing_paths -path_delay min -group_path_count 1] 0] path]
     set cells {}
-    foreach pin [$path pins] {
+    foreach pin [data_pins [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]] {
       set inst [get_cells -quiet -of_objects $pin]
       if {$inst ne {} && ![$pin is_driver]} {
         lappend cells $inst
@@ -121,21 +138,25 @@ if {$pass eq "setup"} {
   # Flops keep their flavour, since a swap changes the clock pin load.
   set setup_margin 5   ;# ps
   for {set round 0} {$round < 20 && [sta::worst_slack -max] < $setup_margin} {incr round} {
-    set path [[lindex [find_timing_paths -path_delay max -group_path_count 1] 0] path]
+    set end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    set pins [data_pins $end]
     set worst {}
     set worst_delay 0
-    set output {}
-    foreach pin [$path pins] {
-      if {[$pin is_driver]} {
-        set output $pin
+    set input {}
+    foreach pin $pins {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq {}} {
         continue
       }
-      if {$output eq {} || [get_cells -quiet -of_objects $pin] eq {}} {
+      if {![$pin is_driver]} {
+        set input $pin
         continue
       }
-      set inst [get_cells -of_objects $pin]
-      set delay [expr {max([get_property $output arrival_max_rise], [get_property $output arrival_max_fall])
-        - max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {$input eq {} || [get_full_name [get_cells -of_objects $input]] ne [get_full_name $inst]} {
+        continue
+      }
+      set delay [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])
+        - max([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
       set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
       if {[regexp {_(R|L)$} $master] && ![regexp {^(SDF|DFF|ICG)} $master] && $delay > $worst_delay} {
         set worst $inst
@@ -145,12 +166,7 @@ if {$pass eq "setup"} {
     # With no logic cell left, the launching flop goes one flavour faster, and the check passes time the tree's
     # new loads at both corners.
     if {$worst eq {}} {
-      set launch {}
-      foreach pin [$path pins] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-          set launch [get_cells -of_objects $pin]
-        }
-      }
+      set launch [get_cells -quiet -of_objects [lindex $pins 0]]
       if {$launch eq {} || ![swap_faster $launch]} {
         puts "eco: the worst path has no cell left to swap"
         break

@@ -218,7 +218,11 @@ runs/%_place.png: build/%/4_place.odb scripts/layout_boxes.tcl scripts/layout_pi
 	ODB=$< BOXES=build/$*/place.boxes $(OPENROAD) scripts/layout_boxes.tcl > build/$*/pictures.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/$*/place.boxes $@
 
-pictures: runs/vpu_slice_place.png runs/bluster_vpu_place.png
+runs/%_final.png: build/%/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	ODB=$< BOXES=build/$*/final.boxes $(OPENROAD) scripts/layout_boxes.tcl > build/$*/pictures.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/$*/final.boxes $@
+
+pictures: runs/vpu_slice_place.png runs/bluster_vpu_place.png runs/bluster_vpu_final.png
 
 # OWN CHECKS
 # Each check reads the newest database of a level as it stands. The databases are not prerequisites, since a

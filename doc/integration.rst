@@ -8,9 +8,9 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bluster-VPU interface*, and the crossings between the slices and the spine inside the block are described in
 *Bus plan*.
 
-The block is not signed off. The slice passed its sign-off in run ``slice_eco``. The top's only whole sign-off
-run, ``top_first_pass``, failed on a route with open markers. The figures below name the run that produced them,
-and the open items are collected under Known misses and limitations.
+The block is not signed off. The slice passed its sign-off in run ``slice_third_pass``. The top's whole sign-off
+run of ``top_second_pass`` failed on the items collected under Known misses and limitations, and the figures below
+name the run that produced them.
 
 Outline and notch
 -----------------
@@ -50,7 +50,7 @@ Pins
 
 Every signal pin is a single rectangle drawn inward from the outline, 0.024 um wide and 0.256 um long, on M4
 for pins on a vertical edge and M5 for pins on a horizontal edge. There are 639 signal pins and no pin on the
-north or east edges. The tables below are generated from the routed top of ``top_first_pass`` by
+north or east edges. The tables below are generated from the routed top of ``top_second_pass`` by
 ``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/6_final.odb OUTPUT=doc/pin_map_table.rst openroad -exit
 scripts/pin_map.tcl``). The last one gives the supply straps that the bumps land on.
 
@@ -61,8 +61,9 @@ response pins start 1 um north of it and cover 6.3 um of its west edge. The cloc
 together on the south edge under the spine, from x = 80.9 um. ``m_axi_rst_n`` is placed with the AXI4 pins and
 ``ctrl_rst_n`` with the AXI4-Lite pins, since each resets the logic behind those ports.
 
-Note that the bits of most buses are not in index order along the edge (bit order "mixed" above), and the buses of
-one interface are interleaved. The SoC must take each pin's position from the LEF or DEF and not from a formula.
+Each group of pins is in bit order along its edge. M5 pins skip the top's M5 strap pairs, so the pitch within a
+group has gaps every 5.4 um, and S3's scan chains (``scan_in[21:18]``, ``scan_out[21:18]``) leave from the south
+edge of the channel between S2 and S3. The SoC should take each pin's position from the LEF or DEF.
 
 Constant and unused ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,8 +104,8 @@ Some outputs are constant by design and some inputs are never read. The inputs m
      - not read
      - 32-bit registers
 
-These are the entries of the top's sign-off allow list. They were added after ``top_first_pass``, whose
-structure check failed on them, and no sign-off run of the top has read them yet.
+These are the entries of the top's sign-off allow list, with which the structure check passed in
+``top_second_pass``.
 
 Power and bumps
 ---------------
@@ -114,10 +115,11 @@ The block has one supply domain, VDD and VSS, with no power switches. The top's 
 (``flow/bluster_vpu/pdn.tcl``). The SoC connects its bumps to the M9 straps. The slices take their supply from the
 top's grid through their M6 straps, so the SoC never connects to a slice directly.
 
-The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD and VSS in a checkerboard. A pad
+The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD and VSS pads in alternate columns
+25 um apart and in the same rows. A pad
 stands only where it lies wholly on the die over a strap of its own rail, and none stands over the notch. The
 sources are written by ``scripts/bump_sources.tcl`` from the routed top into the ``[power]`` table of the top's
-sign-off configuration (20 VDD and 13 VSS pads, 114 and 78 source points, run ``top_first_pass``).
+sign-off configuration (20 VDD and 18 VSS pads, 114 and 98 source points, run ``top_second_pass``).
 
 .. list-table::
    :header-rows: 1
@@ -158,20 +160,17 @@ The 3% static drop of the specification is shared as 2.5% for the top and 0.5% i
      - Value
      - Run
    * - Static drop, top
-     - 2.54% (VDD), 2.75% (VSS), against 2.5%
-     - ``top_first_pass``
+     - 10.6% (VDD), 9.6% (VSS), against 2.5%, at one clock buffer between the staging buffers
+     - ``top_second_pass``
    * - Static drop, slice
-     - 0.25%, against 0.5%
-     - ``slice_eco``
+     - 0.25% (VDD), 0.18% (VSS), against 0.5%
+     - ``slice_third_pass``
    * - Both levels
-     - 2.99%, against 3%
-     - ``make measure-targets``, record *Own checks on the routed levels*
+     - 10.84%, against 3%
+     - ``make measure-targets``, record *Own checks and hand-off on the second routed pass*
    * - Power on the workload
-     - 43.4 mW for the top's own cells and macros, 44.1 mW a slice (38.1 mW of it in the macros)
-     - ``top_first_pass``, ``slice_eco``
-
-The slice's Liberty views carry no power, so the top's figure leaves out the slices. Adding the four slices gives
-about 220 mW for the engine on the workload.
+     - 220 mW for the engine at TT, 44.07 mW of it in each slice
+     - ``top_second_pass``, ``slice_third_pass``
 
 Clocks
 ------
@@ -216,8 +215,9 @@ is timed as a ``clk`` input with 550 ps of input delay.
 
 Port delays in the constraints count from the mean arrival of each clock at the block's registers, not from the
 ``clk`` pin. The Liberty view of the block carries the insertion delay. The flow moves the control clock gate so
-that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 45.3 ps of clock
-slew at TT and 49.1 ps of skew at the port registers, against 60 ps and 50 ps (``top_first_pass``).
+that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 40.0 ps of skew at
+the port registers in func at SS, against 50 ps, and 107.1 ps of clock slew at TT at one register, against 60 ps,
+after the post-route ECO run had swapped clock tree buffers (``top_second_pass``).
 
 In shift mode ``clk`` runs at 100 MHz. The clock gate is open while ``scan_en`` is 1, so the control registers
 shift on ``clk`` whatever ``ctrl_clk_en`` does, and no ``clk_ctrl`` is defined.
@@ -396,62 +396,39 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Figure
      - Limit
      - Run
-   * - Top routing
-     - 3,446 router markers after four passes, nearly all east of the staging buffers' pin edge (x 70 to 90 um,
-       y 20 to 70 um)
-     - 0
-     - ``top_first_pass``
-   * - Top LVS
-     - 37 shorts among ``u_dma.u_stage_b.rd_out``, ``u_dma.stage_wd`` and the supplies, in the same pin field
-     - 0
-     - ``top_first_pass``
-   * - Top DRC
-     - 1,481 markers, from M4 and M5 spacing in the same pin field and from 1,016 M4.W.3 markers by the
-       slices' back-edge M4 pins
-     - 0
-     - ``top_first_pass``
    * - Top setup, func at SS
-     - -7.6 ps on 10 endpoints (``u_cmd_queue.head_valid_reg`` to ``u_dma.credit_q[1]_reg``)
+     - -2.6 ps on 4 endpoints of the command queue's pop path (``u_seq.cur_active_reg`` to
+       ``u_cmd_queue.second_data``)
      - 0
-     - ``top_first_pass``
-   * - Top hold, func
-     - -6.3 ps at FF on two ``u_stage_b`` address pins, -5.1 ps at SS on ``cmd_data[27]``
+     - ``top_second_pass``
+   * - Top hold, SS
+     - -0.6 ps in func and -0.2 ps in shift on ``m_axi_rvalid`` to ``u_axi.r_taken_q_reg``
      - 0
-     - ``top_first_pass``
-   * - Top hold, shift
-     - -47.4 ps on 83 to 120 AXI4-Lite and ``ctrl_rst_n`` endpoints, which the flow does not repair
-     - 0
-     - ``top_first_pass``
+     - ``top_second_pass``
+   * - Top clock slew at TT
+     - 107.1 ps at ``slice_rst_q[3]_reg/CLK``, after the ECO run swapped clock tree buffers
+     - 60 ps
+     - ``top_second_pass``
    * - Top slew
-     - 19 pins over their limit at SS, worst 809 ps against 320 ps, in the staging buffers' pin field
+     - 33 pins over their limit at SS (58 at FF), worst 678 ps against 320 ps
      - 0 pins
-     - ``top_first_pass``
+     - ``top_second_pass``
    * - Top static drop
-     - 2.54% (VDD) and 2.75% (VSS) at the command queue macro (99.9, 172.8 um)
+     - 10.6% (VDD) and 9.6% (VSS) at a clock buffer between the staging buffers (70.6, 50.5 um)
      - 2.5%
-     - ``top_first_pass``
-   * - Flat timing, func at SS
-     - hold -1.5 ps on ``cmd_data[27]``, setup -6.6 ps on ``scan_out[20]`` (a path that only shift mode uses)
+     - ``top_second_pass``
+   * - Top DRC
+     - 112 M4.S.2 markers where a router wire ends 36 nm from the M4 cover of a bank supply pin inside the
+       slices, and 1 M9.L.1 at the west edge
      - 0
-     - own checks, record *Own checks on the routed levels*
-   * - Flat timing, shift
-     - hold -43.2 ps at SS and -33.7 ps at FF on the AXI4-Lite ports
+     - ``top_second_pass``
+   * - Flat timing, SS
+     - hold -15.4 ps on the AXI4 ports, -5.1 ps on the command and response ports, -3.8 ps on the scan ports,
+       -1.9 ps from S1 to the spine
      - 0
-     - own checks, same record
-   * - Slice inside the top
-     - the top was placed on the slice's views from before its ECO, and its GDS holds that slice, so the top's
-       check of both levels waits for a rebuild
-     - same slice
-     - ``top_first_pass``, ``slice_eco``
-   * - Pin order
-     - the bits of 18 buses, among them ``cmd_data``, ``rsp_data`` and the AXI4 data buses, are not in index order
-       along the edge, because the pin script orders each group by the tool's port handles and not by name
-     -
-     - ``top_first_pass``, ``scripts/pin_map.tcl``
-   * - VSS strap at the west edge
-     - the M9 strap at x = 0 to 2.0 um reaches 0.009 um past the outline at both ends (y = -0.009 to 187.929 um)
-     - inside the outline
-     - ``top_first_pass``
+     - own checks, record *Own checks and hand-off on the second routed pass*
 
-The slice itself is signed off (SIGNOFF PASS in ``slice_eco``, setup +9.2 ps at SS, hold +7.0 ps at FF). The
-top's failures and their causes are recorded in *Top: first pass to GDS and sign-off*.
+Routing (no router marker) and LVS (clean) passed in ``top_second_pass``. The figures above come from a database
+whose post-route ECO also swapped clock tree buffers; the ECO script has been corrected since and not yet run at
+the top. The slice itself is signed off (SIGNOFF PASS in ``slice_third_pass``, setup +7.7 ps at SS, hold +6.9 ps
+at FF).

@@ -47,3 +47,9 @@ slice_third_pass,vpu_slice,global route,10.1,0.0,8.1,0,,
 slice_third_pass,vpu_slice,detailed route,,,,,0,3016
 slice_third_pass,vpu_slice,eco (flavour swaps; extracted),9.1,0.0,4.6,0,0,3016
 slice_third_pass,vpu_slice,signoff,7.7,,6.9,,0,
+top_second_pass,bluster_vpu,place,13.5,0.0,,,,30186
+top_second_pass,bluster_vpu,clock tree,8.3,,-48.0,,,
+top_second_pass,bluster_vpu,global route (after hold passes and SS setup),-4.4,,7.3,0,,30384
+top_second_pass,bluster_vpu,detailed route (36 passes),-33.8,-1109.7,12.2,,0,30489
+top_second_pass,bluster_vpu,eco (flavour swaps; extracted),-2.6,-6.7,-7.0,,0,30489
+top_second_pass,bluster_vpu,signoff,-2.6,,-0.6,,113,

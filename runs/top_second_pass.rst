@@ -97,3 +97,73 @@ among them. The hold passes then made 25 cells slower and cost 7 ps of it. The f
 -1.9 ps at FF on ``u_axi.r_taken_q_reg`` with no cell left to swap, and after the later passes the final report
 reads -7.0 ps at FF on it and on entries of the AXI4 read FIFO. The hold passes stop at the first path they
 cannot mend instead of going on to the next, and they do not weigh setup, so both are open.
+
+Sign-off
+--------
+
+``signoff run signoff/bluster_vpu.toml`` on this database gave SIGNOFF FAIL, 22 checks passed (lock, size,
+design, structure, placement, parasitics, corners, crossings, grid, bench, equiv, gatesim, macros, coverage,
+power, exceptions, constrained, sdc, rtl, mutants, levels, goals). ``routing`` and ``lvs`` failed only on their
+rows in ``signoff/pending``, which nothing failed under any more; the rows are removed. ``record`` failed on the
+figures that the pass moved (power 220 mW with the slices now counted, hold, wire length), which were recorded
+again with ``--only power,slack,routing --record``. Open::
+
+    fail drop/VDD 10.589 % (at most 2.5), 74.1 mV at clkbuf_4_4__f_u_dma.pack_clk (70.632, 50.49)
+    fail setup/func/SS -0.002577 ns (at least 0), u_seq.cur_active_reg/QN to u_cmd_queue.second_data[39]_reg/D
+    fail hold/func/SS -0.000639 ns (at least 0), m_axi_rvalid to u_axi.r_taken_q_reg/D
+    fail slew/func/SS 33 pins over; worst _50046_/A 0.6783 ns (at most 0.32)
+    fail slew/func/TT 107.1 ps (at most 60), slice_rst_q[3]_reg/CLK; 1 of 4502 pins over
+    fail rule/M4.S.2 112 of 'Min. horizontal spacing between M4 : 40nm' at (32.07, 173.10)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - router markers
+     - 3,446 (stopped after four passes)
+     - 0
+   * - LVS shorts
+     - 37
+     - 0
+   * - DRC markers
+     - 1,481 (1,016 M4.W.3)
+     - 113 (112 M4.S.2, 1 M9.L.1)
+   * - setup at SS
+     - -7.6 ps
+     - -2.6 ps
+   * - hold at SS / FF in func
+     - -5.1 / -6.3 ps
+     - -0.6 ps / met
+   * - hold in shift
+     - -47.4 ps
+     - -0.2 ps at SS, met at FF
+   * - static drop
+     - 2.54% VDD, 2.75% VSS at the command queue
+     - 10.6% VDD, 9.6% VSS at a clock buffer between the staging buffers
+   * - clock slew at TT
+     - 45.3 ps
+     - 107.1 ps at one pin
+   * - port-register skew, func at SS
+     - 33.0 ps
+     - 40.0 ps
+   * - bump pads, VDD / VSS
+     - 20 / 13
+     - 20 / 18
+
+Causes of what is open:
+
+- The ECO's path walk ran from the endpoint back through the launching flop into the clock tree, so its setup
+  pass made 11 clock tree buffers faster and its hold passes made clock buffers slower again, among them the
+  tree's root buffers. The clock slew at ``slice_rst_q[3]_reg`` and most of the hold figures at SS follow from
+  that. The script now cuts the path at the launching flop's clock pin (commit 5450fa3).
+- Between the staging buffers, 2.88 um apart with 1.08 um halos, 0.72 um of rows remained. The placer put a
+  clock buffer of ``u_dma.pack_clk`` there, which only the M2 rails reach, so it dropped 10.6%. The first pass
+  had 1.06 um between the buffers and no row there.
+- The covers over the banks' M4 supply pins run to the pin's end at the macro edge, where the slice's router had
+  brought a wire within 36 nm of the pin, which its own check allows against a macro pin; read flat at the top it
+  is an M4.S.2 marker.
+
+Not run: a second ECO with the corrected script, and the hand-off views on this database (``make handoff`` was
+started after the records were written).

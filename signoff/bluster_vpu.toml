@@ -193,83 +193,103 @@ sources.VDD = [
   ["M9", 265.900, 79.000],
 ]
 sources.VSS = [
-  ["M9", 38.500, 42.000],
-  ["M9", 38.500, 45.000],
-  ["M9", 38.500, 48.000],
-  ["M9", 38.500, 51.000],
-  ["M9", 38.500, 54.000],
-  ["M9", 38.500, 57.000],
-  ["M9", 38.500, 92.000],
-  ["M9", 38.500, 95.000],
-  ["M9", 38.500, 98.000],
-  ["M9", 38.500, 101.000],
-  ["M9", 38.500, 104.000],
-  ["M9", 38.500, 107.000],
-  ["M9", 38.500, 142.000],
-  ["M9", 38.500, 145.000],
-  ["M9", 38.500, 148.000],
-  ["M9", 38.500, 151.000],
-  ["M9", 38.500, 154.000],
-  ["M9", 38.500, 157.000],
-  ["M9", 88.500, 42.000],
-  ["M9", 88.500, 45.000],
-  ["M9", 88.500, 48.000],
-  ["M9", 88.500, 51.000],
-  ["M9", 88.500, 54.000],
-  ["M9", 88.500, 57.000],
-  ["M9", 88.500, 92.000],
-  ["M9", 88.500, 95.000],
-  ["M9", 88.500, 98.000],
-  ["M9", 88.500, 101.000],
-  ["M9", 88.500, 104.000],
-  ["M9", 88.500, 107.000],
-  ["M9", 88.500, 142.000],
-  ["M9", 88.500, 145.000],
-  ["M9", 88.500, 148.000],
-  ["M9", 88.500, 151.000],
-  ["M9", 88.500, 154.000],
-  ["M9", 88.500, 157.000],
-  ["M9", 138.500, 42.000],
-  ["M9", 138.500, 45.000],
-  ["M9", 138.500, 48.000],
-  ["M9", 138.500, 51.000],
-  ["M9", 138.500, 54.000],
-  ["M9", 138.500, 57.000],
-  ["M9", 138.500, 92.000],
-  ["M9", 138.500, 95.000],
-  ["M9", 138.500, 98.000],
-  ["M9", 138.500, 101.000],
-  ["M9", 138.500, 104.000],
-  ["M9", 138.500, 107.000],
-  ["M9", 138.500, 142.000],
-  ["M9", 138.500, 145.000],
-  ["M9", 138.500, 148.000],
-  ["M9", 138.500, 151.000],
-  ["M9", 138.500, 154.000],
-  ["M9", 138.500, 157.000],
-  ["M9", 188.500, 42.000],
-  ["M9", 188.500, 45.000],
-  ["M9", 188.500, 48.000],
-  ["M9", 188.500, 51.000],
-  ["M9", 188.500, 54.000],
-  ["M9", 188.500, 57.000],
-  ["M9", 188.500, 92.000],
-  ["M9", 188.500, 95.000],
-  ["M9", 188.500, 98.000],
-  ["M9", 188.500, 101.000],
-  ["M9", 188.500, 104.000],
-  ["M9", 188.500, 107.000],
-  ["M9", 188.500, 142.000],
-  ["M9", 188.500, 145.000],
-  ["M9", 188.500, 148.000],
-  ["M9", 188.500, 151.000],
-  ["M9", 188.500, 154.000],
-  ["M9", 188.500, 157.000],
-  ["M9", 238.500, 42.000],
-  ["M9", 238.500, 45.000],
-  ["M9", 238.500, 48.000],
-  ["M9", 238.500, 51.000],
-  ["M9", 238.500, 54.000],
-  ["M9", 238.500, 57.000],
+  ["M9", 38.500, 17.000],
+  ["M9", 38.500, 20.000],
+  ["M9", 38.500, 23.000],
+  ["M9", 38.500, 26.000],
+  ["M9", 38.500, 29.000],
+  ["M9", 38.500, 32.000],
+  ["M9", 38.500, 67.000],
+  ["M9", 38.500, 70.000],
+  ["M9", 38.500, 73.000],
+  ["M9", 38.500, 76.000],
+  ["M9", 38.500, 79.000],
+  ["M9", 38.500, 82.000],
+  ["M9", 38.500, 117.000],
+  ["M9", 38.500, 120.000],
+  ["M9", 38.500, 123.000],
+  ["M9", 38.500, 126.000],
+  ["M9", 38.500, 129.000],
+  ["M9", 38.500, 132.000],
+  ["M9", 38.500, 167.000],
+  ["M9", 38.500, 170.000],
+  ["M9", 38.500, 173.000],
+  ["M9", 38.500, 176.000],
+  ["M9", 88.500, 17.000],
+  ["M9", 88.500, 20.000],
+  ["M9", 88.500, 23.000],
+  ["M9", 88.500, 26.000],
+  ["M9", 88.500, 29.000],
+  ["M9", 88.500, 32.000],
+  ["M9", 88.500, 67.000],
+  ["M9", 88.500, 70.000],
+  ["M9", 88.500, 73.000],
+  ["M9", 88.500, 76.000],
+  ["M9", 88.500, 79.000],
+  ["M9", 88.500, 82.000],
+  ["M9", 88.500, 117.000],
+  ["M9", 88.500, 120.000],
+  ["M9", 88.500, 123.000],
+  ["M9", 88.500, 126.000],
+  ["M9", 88.500, 129.000],
+  ["M9", 88.500, 132.000],
+  ["M9", 88.500, 167.000],
+  ["M9", 88.500, 170.000],
+  ["M9", 88.500, 173.000],
+  ["M9", 88.500, 176.000],
+  ["M9", 138.500, 17.000],
+  ["M9", 138.500, 20.000],
+  ["M9", 138.500, 23.000],
+  ["M9", 138.500, 26.000],
+  ["M9", 138.500, 29.000],
+  ["M9", 138.500, 32.000],
+  ["M9", 138.500, 67.000],
+  ["M9", 138.500, 70.000],
+  ["M9", 138.500, 73.000],
+  ["M9", 138.500, 76.000],
+  ["M9", 138.500, 79.000],
+  ["M9", 138.500, 82.000],
+  ["M9", 138.500, 117.000],
+  ["M9", 138.500, 120.000],
+  ["M9", 138.500, 123.000],
+  ["M9", 138.500, 126.000],
+  ["M9", 138.500, 129.000],
+  ["M9", 138.500, 132.000],
+  ["M9", 138.500, 167.000],
+  ["M9", 138.500, 170.000],
+  ["M9", 138.500, 173.000],
+  ["M9", 138.500, 176.000],
+  ["M9", 188.500, 17.000],
+  ["M9", 188.500, 20.000],
+  ["M9", 188.500, 23.000],
+  ["M9", 188.500, 26.000],
+  ["M9", 188.500, 29.000],
+  ["M9", 188.500, 32.000],
+  ["M9", 188.500, 67.000],
+  ["M9", 188.500, 70.000],
+  ["M9", 188.500, 73.000],
+  ["M9", 188.500, 76.000],
+  ["M9", 188.500, 79.000],
+  ["M9", 188.500, 82.000],
+  ["M9", 188.500, 117.000],
+  ["M9", 188.500, 120.000],
+  ["M9", 188.500, 123.000],
+  ["M9", 188.500, 126.000],
+  ["M9", 188.500, 129.000],
+  ["M9", 188.500, 132.000],
+  ["M9", 188.500, 167.000],
+  ["M9", 188.500, 170.000],
+  ["M9", 188.500, 173.000],
+  ["M9", 188.500, 176.000],
+  ["M9", 238.500, 17.000],
+  ["M9", 238.500, 20.000],
+  ["M9", 238.500, 23.000],
+  ["M9", 238.500, 26.000],
+  ["M9", 238.500, 29.000],
+  ["M9", 238.500, 32.000],
+  ["M9", 238.500, 67.000],
+  ["M9", 238.500, 70.000],
+  ["M9", 238.500, 73.000],
+  ["M9", 238.500, 76.000],
 ]
 # END BUMPS

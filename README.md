@@ -7,10 +7,12 @@ top level (`bluster_vpu`) holds the command queue, the sequencer with its hazard
 source and result rotators, a double-buffered DMA with an AXI4 128-bit manager, and an AXI4-Lite register port
 on the 500 MHz control clock.
 
-![Placed top level](runs/bluster_vpu_place.png)
+![Routed top level](runs/bluster_vpu_final.png)
 
-The placed top level: the four slices (dark blue), the staging buffers and the command queue macro (grey), top
-cells (green), flops (blue) and buffers (yellow). The notch at the north-east corner is left for the scalar core.
+The routed top level (`make pictures`, from the final database of the second pass): the four slices (dark
+blue), the staging buffers and the command queue macro (grey), the spine's cells (green), flops (blue) and
+buffers (yellow). The notch at the north-east corner is left for the scalar core, and the strip without cells
+east of the staging buffers is their pins' escape.
 
 ## Documents
 
@@ -24,30 +26,32 @@ cells (green), flops (blue) and buffers (yellow). The notch at the north-east co
 
 ## Targets
 
-Figures are from the runs named. Layout figures rest on typical-only SRAM views, so they are estimates. The
-design is not signed off. The slice is: after the post-route ECO its whole `signoff run` gave SIGNOFF PASS
-(`runs/slice_eco.rst`). The top's first whole run (SIGNOFF FAIL) was made on a route stopped after four passes
-with 3,446 markers, and its failures stand in `signoff/pending`.
+Figures are from the runs named: the slice's third pass (`runs/slice_third_pass.rst`, flow of b31ae2e) and the
+top's second pass (`runs/top_second_pass.rst`, flow of b75831b), each judged by a whole `signoff run`, and the
+own checks on those databases (`runs/own_checks_second_pass.rst`). Layout figures rest on typical-only SRAM
+views, so they are estimates. The design is not signed off: the slice is (SIGNOFF PASS), the top is not
+(SIGNOFF FAIL), and its open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.2 ps; top -7.6 ps (10 endpoints) | sign-off, `runs/slice_eco.rst` (flow of 0683534) and `runs/top_first_pass.rst` (9fc1e97) |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.0 ps; top -6.3 ps at FF and -5.1 ps at SS in func, -47.4 ps in shift | same |
-| ALU issue to scratchpad write | <= 12 cycles | 11 | bench `test=workload`, RTL, 647f567 |
-| MUL and DOT issue to write | <= 14 cycles | 13 | bench `test=workload`, RTL, 647f567 |
-| Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both whole runs above |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +7.7 ps; top -2.6 ps (4 endpoints) | sign-off, both passes |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +6.9 ps; top -0.6 ps at SS (one endpoint), met at FF and in shift at FF | same |
+| ALU issue to scratchpad write | <= 12 cycles | 11, on the RTL and on the final netlists | bench `test=workload`; `make latency` on both final netlists |
+| MUL and DOT issue to write | <= 14 cycles | 13, on the RTL and on the final netlists (int8 and int16) | same |
+| Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both passes |
 | int8 DOT rate | >= 4 x `MUL_LANES` MACs per cycle | 32.0 at `MUL_LANES` = 8 | same |
 | `MUL_LANES` | 4 to 8 | 8 | same |
-| Slice utilization | 52% at RTL freeze | 51.2% at synthesis, 54.0% placed, 55.9% routed | `make measure-targets`, `runs/slice_second_signoff.rst` |
-| Channels between slices | <= 12 um | 10.044 (S2 to S3), 10.8 (S1 to S2) | `make measure-targets` on the routed top, `runs/own_checks_routed.rst` |
-| SLVT share of cells | <= 28% | slice 0.1% (18 cells), top 7.7%, all 2.7% | same |
-| Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25%, top 2.54% (VDD) and 2.75% (VSS) at the bump map's pads, both 2.99% against 3% | sign-off `ir`, both whole runs; `make measure-targets` |
-| Clock slew at TT, port-register skew | 60 ps, 50 ps | slice 26.3 ps and 38.1 ps, top 45.3 ps and 49.1 ps | sign-off `clocks`, both whole runs |
+| Slice utilization | 52% at RTL freeze | 51.2% at synthesis, 55.9% routed; die 5,715.4 um2 (goal at most 5,716) | `make measure-targets`; sign-off `goals` |
+| Channels between slices | <= 12 um | 10.044 (S2 to S3), 10.8 (S1 to S2) | `make measure-targets` on the routed top |
+| SLVT share of cells | <= 28% | slice 0.1% (18 cells), top 8.5%, all levels 3.0% | same |
+| Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 10.6% (VDD), 9.6% (VSS) at one clock buffer between the staging buffers | sign-off `ir`, both passes |
+| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 26.3 ps and 38.3 ps; top 107.1 ps (one pin) and 40.0 ps | sign-off `clocks`, both passes |
+| Routing and layout, top | 0 | router 0 markers, LVS clean, 113 DRC markers | sign-off `routing`, `lvs`, `drc` |
 | Cells, slice | planned 22,000 (ceiling 44,000) | 13,666 at synthesis, 15,299 placed | `make synth-slice`; sign-off `size` |
-| Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,499 at synthesis, 32,246 placed, 4,502 flops in six scan chains | `make synth-top`; `runs/top_first_pass.rst` |
-| Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control, slice 96.7% and 85%; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage in both whole runs |
-| Scan | every chain shifts, <= 1,000 flops a chain | 22 chains shift through the final netlists, 205 to 751 flops | `make scan-shift`, `runs/own_checks_routed.rst` |
-| Four-state reset | no control output unknown | 15 of 15 known in RTL and final netlists | `make reset-xcheck reset-xcheck-netlist`, same |
+| Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 32,391 placed, 4,502 flops in six scan chains | sign-off `size` |
+| Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage |
+| Scan | every chain shifts, <= 1,000 flops a chain | 22 chains shift through the final netlists | `make scan-shift` |
+| Four-state reset | no control output unknown | 15 of 15 known in RTL and final netlists | `make reset-xcheck reset-xcheck-netlist` |
 
 ## Status
 
@@ -55,30 +59,35 @@ The RTL, the testbench and the flow to GDS are complete for both levels at full 
 largest value allowed. The slice came out at 13,666 cells against the plan's 22,000: its eight lanes,
 multipliers and port registers need no more, so the slice is 75.6 um square instead of 85 um for 52%
 utilization. The top's own logic came out at about 29,500 cells against 17,000, mostly in the crossing
-registers of the spine (256-bit RI, RO, WI and WO stages) and the three 256-bit rotators, which the kit maps to
-about two cells a multiplexer. All levels together hold about 93,000 placed cells and 19 macros against the
-plan's 105,000.
+registers of the spine and the three 256-bit rotators. All levels together hold about 93,600 placed cells and
+19 macros against the plan's 105,000.
 
-Open, in the order they will be worked:
+Closed in this pass: the top routes to zero router markers and is LVS clean, since the staging buffers' pins
+have 8.64 um without rows to turn in and no M5 strap runs along a slice edge; the 1,016 M4.W.3 markers are gone
+with the covers over the banks' supply pins; hold in shift mode at the AXI4-Lite ports (-47 ps before) is met,
+with the control clock gate moved up its delay chain to 10.6 ps from the core mean and hold repaired in each mode;
+the command queue macro's drop is gone; S3's scan outputs meet setup in flat timing.
 
-- Top routing. The router leaves 3,446 markers, nearly all in the pin field of the staging buffers, where
-  `fakeram7_64x256` has a pin on every M4 track (`runs/top_first_pass.rst`). The floorplan needs a routing
-  keep-out along their pin edges. Routing, lvs, drc and electrical at the top wait for that.
-- Timing after routing at the top: setup -7.6 ps and hold down to -6.3 ps in func. The post-route ECO stage
-  (`flow/lib/eco.tcl`), which swaps threshold flavours without moving a wire, closed the slice and now runs at
-  both levels, but repairs no hold. The flow does not repair hold in shift mode either, where the top misses by
-  up to 47 ps on its AXI4-Lite and control reset inputs.
-- IR drop at the top: 2.75% against 2.5% at the command queue macro, which needs M5 straps over it as the slice
-  has over its banks.
-- The top of this pass was placed and routed on the slice's views from before the slice's ECO, and its GDS holds
-  that earlier slice. Its next build starts from its floorplan on the current views. The slice's routed
-  database predates the last change to `flow/lib/route.tcl`, which does not touch the slice, so make will route
-  the slice again (`runs/slice_eco.rst`).
+Open, in `signoff/pending`, in the order they will be worked:
+
+- The post-route ECO of this run also swapped clock tree buffers, because the path it read ran back through the
+  clock tree. That cost the top its clock slew limit (107 ps at one pin) and probably its hold at SS. The ECO
+  script now picks data path cells only (5450fa3); it was run on the slice's routed database, where it made the
+  same three swaps as before, but not yet on the top.
+- IR drop at the top: 10.6% at a clock buffer placed in the 0.72 um of rows left between the staging buffers'
+  halos, which only the M2 rails feed. The rows in that gap should be removed.
+- Setup -2.6 ps on the command queue's pop path, all SLVT, and 33 pins over their slew limit.
+- 112 M4.S.2 markers where a router wire ends 36 nm from the M4 cover of a bank supply pin inside the slices;
+  the covers should stop short of the macro edge.
+- Flat timing: hold at SS down to -15.4 ps at the AXI4 ports.
 - Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
   edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard
   check or the free DMA order excludes), slice 22 and 96 (the EX2 clock gate always open, power only), slice
   106 (the result register not clocked during reset, reloaded before any use) and slice 92 (the DOT last flag
   stuck, masked by the issue order).
+
+Hand-off: `make latency`, `make bus-plan`, `make handoff` and `make pin-map` run on the final databases, and
+`make signoff` runs them after the own checks. Release 1.0 is not declared, since the top is not signed off.
 
 ## RTL freeze
 

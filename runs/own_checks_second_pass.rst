@@ -36,5 +36,7 @@ Against the first routed pass, the AXI4-Lite hold in shift mode went from -43.2 
 setup of S3's scan outputs in func from -6.6 ps to +30.3 ps. The hold misses at SS come from the same top
 database whose ECO run swapped clock tree buffers (``top_second_pass.rst``).
 
-``make handoff`` was not run on these databases in this pass; it ran on the databases of the first pass while it
-was written.
+``make handoff`` wrote its 25 views from these databases into ``build/handoff`` (``handoff: 25 files in
+build/handoff/MANIFEST``): the assembled GDS, with ``vpu_slice`` four times and not empty, netlists, SPEF and
+Liberty of both levels at SS, TT and FF, LEF of both levels (the top's with the notch open), the SDC of each mode
+and the budget SDC files. No view was read back by sign-off or by flat timing.

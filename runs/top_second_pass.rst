@@ -165,5 +165,5 @@ Causes of what is open:
   brought a wire within 36 nm of the pin, which its own check allows against a macro pin; read flat at the top it
   is an M4.S.2 marker.
 
-Not run: a second ECO with the corrected script, and the hand-off views on this database (``make handoff`` was
-started after the records were written).
+Not run: a second ECO with the corrected script. The hand-off views of this database are in
+``own_checks_second_pass.rst``.

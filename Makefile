@@ -295,15 +295,23 @@ reset-xcheck-netlist: $(CHECKS)/vpu_slice/netlist.v $(CHECKS)/bluster_vpu/netlis
 
 # FLAT TIMING
 # Parasitics are read once both levels have their final database. Every mode and corner runs, and the target
-# fails at the end if any of them failed.
+# fails at the end if any of them failed. With parasitics, port delays count from the pin that the top's own
+# session picks (scripts/port_reference.tcl).
 FLAT_FINAL := $(and $(filter %/6_final.odb,$(SLICE_DB)),$(filter %/6_final.odb,$(TOP_DB)))
 flat-timing: $(CHECKS)/vpu_slice/netlist.v $(CHECKS)/bluster_vpu/netlist.v
 	@mkdir -p $(CHECKS)/flat
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
+	    reference=; \
+	    if [ -n "$(FLAT_FINAL)" ]; then \
+	      reference=$(CHECKS)/flat/reference_$${mode}_$$corner.txt; \
+	      BLOCK=bluster_vpu MODE=$$mode CORNER=$$corner FLOW_THREADS=$(CHECK_THREADS) $(OPENROAD) scripts/port_reference.tcl \
+	        > $(CHECKS)/flat/reference_$${mode}_$$corner.log 2>&1 || { failed=1; tail -5 $(CHECKS)/flat/reference_$${mode}_$$corner.log; }; \
+	      grep "^port_reference: " $(CHECKS)/flat/reference_$${mode}_$$corner.log > $$reference || true; \
+	    fi; \
 	    MODE=$$mode CORNER=$$corner SLICE_NETLIST=$(CHECKS)/vpu_slice/netlist.v TOP_NETLIST=$(CHECKS)/bluster_vpu/netlist.v \
-	      $(if $(FLAT_FINAL),SLICE_SPEF=$(SLICE)/6_final.spef TOP_SPEF=$(TOP)/6_final.spef) \
+	      $(if $(FLAT_FINAL),SLICE_SPEF=$(SLICE)/6_final.spef TOP_SPEF=$(TOP)/6_final.spef) PORT_REFERENCE=$$reference \
 	      $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 \
 	      || { failed=1; echo "$$mode at $$corner failed, see $(CHECKS)/flat/$${mode}_$$corner.log"; }; \
 	    sed -n '/^flat_timing: /,$$p' $(CHECKS)/flat/$${mode}_$$corner.log; \

@@ -248,6 +248,10 @@ pins turn in a space with no cell pins and no cell wiring. The pins face east be
 pitch and the row height, so every pin is on a track, and the 2.88 um between them keeps A's address and control
 pins clear of B's read field. The south-west region keeps 36.95 um of rows west of the buffers for the DMA.
 
+The gap between the two buffers has no rows over the buffers' width. In the second pass 0.72 um of rows were left
+there between the two halos, and a clock buffer placed in them, fed only by the M2 rails from the ends of the gap,
+dropped 10.6% (``runs/top_second_pass.rst``).
+
 Top pins
 --------
 
@@ -303,8 +307,12 @@ M5 straps only where those crossed them, every 5.4 um, the command queue dropped
 
 The memories' layouts are empty stubs, so an M4 to M5 via over a memory would stand alone in the GDS, 0.096 um
 tall, which M4.W.3 forbids (an even multiple of the minimum width). The grid script draws a special wire over each
-M4 supply pin of every memory, at both levels, which on a real macro coincides with the pin. In the first top,
+M4 supply pin of every memory, at both levels, which on a real macro lies inside the pin. In the first top,
 1,016 such vias over the slices' banks failed M4.W.3.
+
+The cover stops 48 nm short of each end of the pin, unless a via of the grid lies there. The router keeps only the
+technology LEF's end-of-line spacing of 24 nm from a pin's end, and in the second pass its wires stopped 36 nm
+past covers that ran to the pins' ends, which gave 112 M4.S.2 markers (40 nm) in the slices' banks at the top.
 
 Bumps
 -----

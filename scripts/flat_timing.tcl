@@ -45,7 +45,37 @@ if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
 }
 
 # CONSTRAINTS
-read_sdc constraints/bluster_vpu.$mode.sdc
+# With parasitics, port delays count from the register clock pin that the top's own session picks for each clock
+# (scripts/port_reference.tcl), so that flat timing and the top's sign-off judge the ports against the same edge.
+set sdc constraints/bluster_vpu.$mode.sdc
+if {[info exists ::env(PORT_REFERENCE)] && $::env(PORT_REFERENCE) ne ""} {
+  set channel [open $::env(PORT_REFERENCE)]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set text [read [set channel [open $sdc]]]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^port_reference: (\S+) (\S+)$} $line -> clock pin]} {
+      puts "flat_timing: unparsed line in $::env(PORT_REFERENCE): $line"
+      exit 1
+    }
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    puts "flat_timing: port delays of $clock count from $pin"
+  }
+  if {[regexp {at_mean_arrival\s+(\S+)\]} $text -> clock]} {
+    puts "flat_timing: $::env(PORT_REFERENCE) names no reference pin for $clock"
+    exit 1
+  }
+  set sdc $out_dir/${mode}_$corner.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
+read_sdc $sdc
+# at_mean_arrival also sets every clock propagated once the tree is built; with the pins named, that is done here.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 puts "flat_timing: $mode at $corner with $source"
 
 # CROSSINGS

@@ -50,30 +50,37 @@ foreach name [instances_of fakeram7_64x256] y $buffer_y {
   place_macro -macro_name $name -orientation MY -location [list $buffer_x $y]
 }
 
-set x0 [expr {round(($buffer_x + 33.25) * 1000)}]
-set x1 [expr {round(($outer_strip + $slice) * 1000)}]
-set y1 [expr {round(([lindex $buffer_y 1] + 46.8 + $macro_halo) * 1000)}]
-foreach row [[ord::get_db_block] getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
-    continue
-  }
-  set site [$row getSite]
-  set pieces {}
-  if {[$box xMin] < $x0} {
-    lappend pieces [$box xMin] [expr {($x0 - [$box xMin]) / [$site getWidth]}]
-  }
-  if {[$box xMax] > $x1} {
-    lappend pieces $x1 [expr {([$box xMax] - $x1) / [$site getWidth]}]
-  }
-  set name [$row getName]
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  odb::dbRow_destroy $row
-  foreach {x sites} $pieces {
-    odb::dbRow_create [ord::get_db_block] ${name}_$x $site $x [$box yMin] $orient HORIZONTAL $sites $spacing
+# Rows are cut from the pin edge to the spine, and over the buffers' width in the gap between them. Rows left in the
+# gap, 0.72 um between the two halos, took a clock buffer that only the M2 rails could feed, and the second pass
+# dropped 10.6% there.
+proc cut_rows {x0 x1 y0 y1} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pieces {}
+    if {[$box xMin] < $x0} {
+      lappend pieces [$box xMin] [expr {($x0 - [$box xMin]) / [$site getWidth]}]
+    }
+    if {[$box xMax] > $x1} {
+      lappend pieces $x1 [expr {([$box xMax] - $x1) / [$site getWidth]}]
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    foreach {x sites} $pieces {
+      odb::dbRow_create [ord::get_db_block] ${name}_$x $site $x [$box yMin] $orient HORIZONTAL $sites $spacing
+    }
   }
 }
+set x1 [expr {round(($outer_strip + $slice) * 1000)}]
+cut_rows [expr {round(($buffer_x + 33.25) * 1000)}] $x1 0 \
+  [expr {round(([lindex $buffer_y 1] + 46.8 + $macro_halo) * 1000)}]
+cut_rows [expr {round($buffer_x * 1000)}] $x1 [expr {round(([lindex $buffer_y 0] + 46.8) * 1000)}] \
+  [expr {round([lindex $buffer_y 1] * 1000)}]
 
 # COMMAND QUEUE
 # At the north end of the spine, clear of the rotator core at mid height.

@@ -70,3 +70,29 @@ foreach net {VDD VSS} {
   }
 }
 puts "pdn: $clipped straps cut back to the outline"
+
+# pdngen's pins of the supply ports follow the uncut straps: the pin along the westmost M9 strap ran 9 nm below the
+# outline, and that sliver broke M9.W.2 and M9.L.1 in the second pass's GDS. Each supply pin is drawn again inside
+# the outline.
+set clipped 0
+foreach net {VDD VSS} {
+  set port [$design findBTerm $net]
+  foreach pin [$port getBPins] {
+    set boxes {}
+    set outside 0
+    foreach box [$pin getBoxes] {
+      set edges [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+        [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+      if {$edges ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {incr outside}
+      lassign $edges x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {lappend boxes [list [$box getTechLayer] {*}$edges]}
+    }
+    if {$outside == 0} continue
+    set new [odb::dbBPin_create $port]
+    foreach box $boxes {odb::dbBox_create $new {*}$box}
+    $new setPlacementStatus FIRM
+    odb::dbBPin_destroy $pin
+    incr clipped $outside
+  }
+}
+puts "pdn: $clipped supply pin shapes cut back to the outline"

@@ -35,7 +35,9 @@ set setup_margin 20     ;# ps
 
 # CLOCK TREE
 set clock_layers M4-M7
-set hold_margin 10      ;# ps
+# Hold margin 15 ps: in the second pass, repaired to 10 ps on the slices' views at global route, flat timing read
+# -1.9 ps from S1 to the spine at SS after routing.
+set hold_margin 15      ;# ps
 # With both corners in one session, clk_ctrl takes the slow corner's latency up to its gate at the fast corner
 # too, which shows hold misses of 400 ps that do not exist. A stage that asks for both repairs at SS alone, and
 # after global routing hold is fixed at FF and setup at SS, each in a session of its own.

@@ -92,14 +92,38 @@ proc data_pins {end} {
   return [lreverse $data]
 }
 
+# The setup pass writes the cells of the paths within 15 ps of setup at SS, and the hold passes leave them alone: in
+# the second pass at the top, hold swaps on the command queue's pop path cost its setup 7 ps. A path with no cell
+# left to swap is set aside, and the pass goes on with the next endpoint that misses.
+set setup_cells_file $build_dir/reports/eco_setup_cells.txt
 if {$pass eq "hold"} {
+  if {![file exists $setup_cells_file]} {
+    error "eco: $setup_cells_file is missing; the setup pass writes it"
+  }
+  set channel [open $setup_cells_file]
+  set setup_cells [dict create]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set setup_cells $name 1
+  }
+  close $channel
   set hold_margin 2   ;# ps
   set swaps 0
-  for {set round 0} {$round < 200 && [sta::worst_slack -min] < $hold_margin} {incr round} {
+  set skipped [dict create]
+  for {set round 0} {$round < 400} {incr round} {
+    set end {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
+      if {![dict exists $skipped [get_full_name [$path pin]]]} {
+        set end $path
+        break
+      }
+    }
+    if {$end eq {}} {
+      break
+    }
     set cells {}
-    foreach pin [data_pins [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]] {
+    foreach pin [data_pins $end] {
       set inst [get_cells -quiet -of_objects $pin]
-      if {$inst ne {} && ![$pin is_driver]} {
+      if {$inst ne {} && ![$pin is_driver] && ![dict exists $setup_cells [get_full_name $inst]]} {
         lappend cells $inst
       }
     }
@@ -112,11 +136,12 @@ if {$pass eq "hold"} {
       }
     }
     if {!$done} {
-      puts "eco: hold misses by [format %.1f [sta::worst_slack -min]] ps in $mode at $corner with no cell left to swap"
-      break
+      puts [format "eco: hold slack %s ps at %s in %s at %s, with no cell left to swap" \
+        [sta::format_time [$end slack] 3] [get_full_name [$end pin]] $mode $corner]
+      dict set skipped [get_full_name [$end pin]] 1
     }
   }
-  puts "eco: $swaps cells swapped slower for hold in $mode at $corner"
+  puts "eco: $swaps cells swapped slower for hold in $mode at $corner, [dict size $skipped] endpoints left"
   if {$swaps == 0} {
     exit
   }
@@ -179,6 +204,20 @@ if {$pass eq "setup"} {
   if {[sta::worst_slack -max] < 0} {
     puts "eco: setup still misses after $round swaps"
   }
+
+  set channel [open $setup_cells_file w]
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 4 -slack_max 15] {
+    foreach pin [data_pins $path] {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst ne {}} {
+        dict set names [get_full_name $inst] 1
+      }
+    }
+  }
+  puts $channel [join [dict keys $names] "\n"]
+  close $channel
+  puts "eco: [dict size $names] cells on paths within 15 ps of setup"
 }
 
 set swapped 0

@@ -16,7 +16,9 @@ estimate_parasitics -global_routing
 report_slack
 
 # REPAIR
-repair_design
+# Slew and capacitance with a margin of 10%, since routed wires load more than the global route's estimate: at the
+# top's second pass a BUFx10 with 81 loads, inside its limit here, came out at 342 ps against 320 after routing.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 global_route -start_incremental

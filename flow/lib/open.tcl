@@ -93,4 +93,13 @@ proc read_flow_constraints {} {
   set_input_delay {*}$reference -max 500 $scan_enable
   set_input_delay {*}$reference -min 0 $scan_enable
   set_false_path -setup -from $scan_enable
+  # scan_mode is held in every mode, so under case analysis its net is constant and repair_design passes it by: at the
+  # top's second pass its port buffer drove the staging buffers' enables at 678 ps of slew. The flow frees it and
+  # times none of its paths; sign-off holds it in both modes.
+  set static [get_ports -quiet scan_mode]
+  if {[llength $static] > 0} {
+    unset_case_analysis $static
+    set_input_delay {*}$reference 0 $static
+    set_false_path -from $static
+  }
 }

@@ -30,6 +30,6 @@ pdngen
 # BANK PIN COVERS
 # The banks' layout is an empty stub, so in the slice's GDS each M4-M5 via over a bank stands alone, 0.096 um tall and
 # 0.216 um wide, which M4.W.3 forbids (an even multiple of the minimum width) once the slice is read flat at the top.
-# A special wire with the outline of each M4 supply pin holds the pin's metal in the slice itself; on a real macro it
-# coincides with the pin.
+# A special wire over each M4 supply pin holds the pin's metal in the slice itself; on a real macro it lies inside the
+# pin. It stops 48 nm short of the pin's ends (see cover_macro_pins).
 cover_macro_pins fakeregfile_128x64 M4

@@ -297,8 +297,13 @@ Top power grid
 M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 at 10.8 um in the top regions (the M5 pairs at an offset of
 2.544 um, so that none runs within 1.4 um of a slice edge on the top's side, where the tie cells of the unused
 feedthrough inputs reach the slices' M6 pins), and M8 and M9 straps 2.0 um
-wide (M8's widest) in pairs every 12.5 um over the whole block, so that a VDD strap runs under every VDD bump column
-and a VSS strap under every VSS column. Over each slice a macro grid puts M7 straps at 5.4 um, which join the
+wide (M8's widest) in pairs every 6.25 um over the whole block, 1.0 um apart (M8.S.8 and M9.S.8), so that three
+straps of a rail run under each bump.
+At 12.5 um the second pass dropped 3.1 to 3.9% on VDD at the slices' pins (behind the 10.6% spot between the
+staging buffers), with 7 mA in single M8 straps between the pads' columns: at about 4.8 W/mm2 the lateral
+resistance of M8 and M9 (0.4 ohm a square) sets the top's drop. A drop analysis of the grid alone, with only the
+slices drawing their 44.07 mW, gave 3.9 to 4.7% at the slices' pins for the old pitch and 2.3% at most for the new
+one (a scratch run on the top's power grid database, not a sign-off figure). Over each slice a macro grid puts M7 straps at 5.4 um, which join the
 slice's M6 straps below and M8 above. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.34 x 0.08 and
 0.114, since pdngen's own arrays break the kit's cut spacing. Over the staging buffers and the command queue,
 M5 straps 0.216 um wide at 1.8 um take their M4 rails up to M6, as over the slice's banks. Joined to the top's

@@ -13,10 +13,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-# M8 and M9 carry no signals. Pairs every 12.5 um put a VDD strap under every VDD bump column and a VSS strap
-# under every VSS column of the 50 um bump map (scripts/bump_sources.tcl), at 2.0 um, M8's widest.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 12.5 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 12.5 -offset 1.0
+# M8 and M9 carry no signals. Pairs every 6.25 um put three straps of a rail under each bump of the 50 um map
+# (scripts/bump_sources.tcl), at 2.0 um, M8's widest, and 1.0 um apart, as M8.S.8 and M9.S.8 ask beside edges of
+# 1 um and more. At 12.5 um the second pass dropped 3.1 to 3.9% on VDD at the slices' pins, with 7 mA in single M8
+# straps between the pads' columns (0.4 ohm a square); the top draws about 4.8 W/mm2.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -74,6 +74,10 @@ to the first register, macro pin or port on each side, and crosses a slice only 
   ``make flat-timing``, in modes ``func`` and ``shift`` at SS and FF. S3's traffic in each direction is
   exactly the traffic through S2's feedthroughs in that direction, so the two feedthrough rows take S3's
   figures, and the script checks that the report's combined feedthrough figure is the worse of the two.
+- Port delays in flat timing count from the register clock pin that the top's own SDC picks in a session of the
+  routed top with its slices as views (``scripts/port_reference.tcl``), as the top's sign-off reads them. Left to
+  pick its own pin in the flat netlist, the SDC took a flop inside S0, about 15 ps later, and the port rows then
+  disagreed with the top's sign-off (AXI4 hold -15.4 ps flat against -0.6 ps at the top, second pass).
 - The clock row has no flat crossing, since the clock's own timing is the tree's, which sign-off's clock checks
   judge, so its slack is shown as not timed. The reset row takes the flat crossing of the resets and the control
   clock enable.

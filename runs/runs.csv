@@ -53,3 +53,9 @@ top_second_pass,bluster_vpu,global route (after hold passes and SS setup),-4.4,,
 top_second_pass,bluster_vpu,detailed route (36 passes),-33.8,-1109.7,12.2,,0,30489
 top_second_pass,bluster_vpu,eco (flavour swaps; extracted),-2.6,-6.7,-7.0,,0,30489
 top_second_pass,bluster_vpu,signoff,-2.6,,-0.6,,113,
+slice_fourth_pass,vpu_slice,place,39.6,0.0,,,,2910
+slice_fourth_pass,vpu_slice,clock tree,19.5,,5.6,,,
+slice_fourth_pass,vpu_slice,global route,6.9,,10.0,0,,
+slice_fourth_pass,vpu_slice,detailed route (7 passes),,,,,0,
+slice_fourth_pass,vpu_slice,eco (2 swaps; final report),9.5,,5.7,,0,3016
+slice_fourth_pass,vpu_slice,signoff,9.5,,7.8,,0,

@@ -35,9 +35,10 @@ set setup_margin 20     ;# ps
 
 # CLOCK TREE
 set clock_layers M4-M7
-# Hold margin 15 ps: in the second pass, repaired to 10 ps on the slices' views at global route, flat timing read
-# -1.9 ps from S1 to the spine at SS after routing.
-set hold_margin 15      ;# ps
+# A hold margin of 15 ps, tried for the -1.9 ps that flat timing read from S1 to the spine in the second pass,
+# took 2,532 hold buffers at FF (1,259 at 10 ps) and left setup at SS -101.7 ps before the setup pass and +3.3 ps
+# after it (+21.8 ps at 10 ps), so it stays at 10 ps.
+set hold_margin 10      ;# ps
 # With both corners in one session, clk_ctrl takes the slow corner's latency up to its gate at the fast corner
 # too, which shows hold misses of 400 ps that do not exist. A stage that asks for both repairs at SS alone, and
 # after global routing hold is fixed at FF and setup at SS, each in a session of its own.

@@ -8,8 +8,8 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bluster-VPU interface*, and the crossings between the slices and the spine inside the block are described in
 *Bus plan*.
 
-The block is not signed off. The slice passed its sign-off in run ``slice_third_pass``. The top's whole sign-off
-run of ``top_second_pass`` failed on the items collected under Known misses and limitations, and the figures below
+The block is not signed off. The slice passed its sign-off in run ``slice_fourth_pass``. The top's whole sign-off
+run of ``top_third_pass`` failed on the items collected under Known misses and limitations, and the figures below
 name the run that produced them.
 
 Outline and notch
@@ -50,7 +50,7 @@ Pins
 
 Every signal pin is a single rectangle drawn inward from the outline, 0.024 um wide and 0.256 um long, on M4
 for pins on a vertical edge and M5 for pins on a horizontal edge. There are 639 signal pins and no pin on the
-north or east edges. The tables below are generated from the routed top of ``top_second_pass`` by
+north or east edges. The tables below are generated from the routed top of ``top_third_pass`` by
 ``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/6_final.odb OUTPUT=doc/pin_map_table.rst openroad -exit
 scripts/pin_map.tcl``). The last one gives the supply straps that the bumps land on.
 
@@ -105,21 +105,22 @@ Some outputs are constant by design and some inputs are never read. The inputs m
      - 32-bit registers
 
 These are the entries of the top's sign-off allow list, with which the structure check passed in
-``top_second_pass``.
+``top_third_pass``.
 
 Power and bumps
 ---------------
 
 The block has one supply domain, VDD and VSS, with no power switches. The top's grid ends in M8 and M9 straps,
-2.0 um wide, in VDD and VSS pairs every 12.5 um over the whole outline except the notch
+2.0 um wide and 1.0 um apart, in VDD and VSS pairs every 6.25 um over the whole outline except the notch
 (``flow/bluster_vpu/pdn.tcl``). The SoC connects its bumps to the M9 straps. The slices take their supply from the
 top's grid through their M6 straps, so the SoC never connects to a slice directly.
 
 The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD and VSS pads in alternate columns
-25 um apart and in the same rows. A pad
+22 um apart and in the same rows. A pad
 stands only where it lies wholly on the die over a strap of its own rail, and none stands over the notch. The
 sources are written by ``scripts/bump_sources.tcl`` from the routed top into the ``[power]`` table of the top's
-sign-off configuration (20 VDD and 18 VSS pads, 114 and 98 source points, run ``top_second_pass``).
+sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, run ``top_third_pass``): points every
+3 um along each of the three straps of the rail under a pad.
 
 .. list-table::
    :header-rows: 1
@@ -129,26 +130,25 @@ sign-off configuration (20 VDD and 18 VSS pads, 114 and 98 source points, run ``
      - Pad rows, y (um)
      - Pads
    * - VDD
-     - 15.9, 65.9, 115.9, 165.9
+     - 10.25, 60.25, 110.25, 160.25
      - 25, 75, 125, 175
      - 16
    * - VDD
-     - 215.9, 265.9
+     - 210.25, 260.25
      - 25, 75
      - 4
    * - VSS
-     - 38.5, 88.5, 138.5, 188.5
-     - 50, 100, 150
-     - 12
+     - 32.25, 82.25, 132.25, 182.25
+     - 25, 75, 125, 175
+     - 16
    * - VSS
-     - 238.5
-     - 50
-     - 1
+     - 232.25
+     - 25, 75
+     - 2
 
-Pad centres are in the block's R0 coordinates. VDD columns stand on VDD straps (centres at 3.4 + 12.5k um) and VSS
-columns on VSS straps (1.0 + 12.5k um). The M8 and M9 straps end at y = 179.4 um (VDD) and 177.0 um (VSS), so
-the top row of VDD pads reaches a strap over its lower 12.4 um only. A bump map with other positions must keep each
-pad over a strap of its rail, and the drop must then be analysed again.
+Pad centres are in the block's R0 coordinates. Each pad column stands on the middle one of three straps of its
+rail (strap centres at 4.0 + 6.25k um for VDD and 1.0 + 6.25k um for VSS). A bump map with
+other positions must keep each pad over straps of its rail, and the drop must then be analysed again.
 
 The 3% static drop of the specification is shared as 2.5% for the top and 0.5% inside a slice. The analysis takes
 4 mW for each scratchpad macro, 6 mW for each staging buffer and 2 mW for the command queue macro.
@@ -160,17 +160,17 @@ The 3% static drop of the specification is shared as 2.5% for the top and 0.5% i
      - Value
      - Run
    * - Static drop, top
-     - 10.6% (VDD), 9.6% (VSS), against 2.5%, at one clock buffer between the staging buffers
-     - ``top_second_pass``
+     - 2.27% (VDD, at S3's supply pins), 2.28% (VSS, at S2's), against 2.5%
+     - ``top_third_pass``
    * - Static drop, slice
      - 0.25% (VDD), 0.18% (VSS), against 0.5%
-     - ``slice_third_pass``
+     - ``slice_fourth_pass``
    * - Both levels
-     - 10.84%, against 3%
-     - ``make measure-targets``, record *Own checks and hand-off on the second routed pass*
+     - 2.53%, against 3%
+     - ``make measure-targets``, record *Own checks and hand-off on the third routed pass*
    * - Power on the workload
-     - 220 mW for the engine at TT, 44.07 mW of it in each slice
-     - ``top_second_pass``, ``slice_third_pass``
+     - 220.2 mW for the engine at TT, 44.08 mW of it in each slice
+     - ``top_third_pass``, ``slice_fourth_pass``
 
 Clocks
 ------
@@ -215,9 +215,9 @@ is timed as a ``clk`` input with 550 ps of input delay.
 
 Port delays in the constraints count from the mean arrival of each clock at the block's registers, not from the
 ``clk`` pin. The Liberty view of the block carries the insertion delay. The flow moves the control clock gate so
-that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 40.0 ps of skew at
-the port registers in func at SS, against 50 ps, and 107.1 ps of clock slew at TT at one register, against 60 ps,
-after the post-route ECO run had swapped clock tree buffers (``top_second_pass``).
+that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 30.8 ps of skew at
+the port registers in func at SS, against 50 ps, and 74.4 ps of clock slew at TT at one register
+(``slice_rst_q[3]_reg``, in the channel between S2 and S3), against 60 ps (``top_third_pass``).
 
 In shift mode ``clk`` runs at 100 MHz. The clock gate is open while ``scan_en`` is 1, so the control registers
 shift on ``clk`` whatever ``ctrl_clk_en`` does, and no ``clk_ctrl`` is defined.
@@ -396,39 +396,25 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Figure
      - Limit
      - Run
-   * - Top setup, func at SS
-     - -2.6 ps on 4 endpoints of the command queue's pop path (``u_seq.cur_active_reg`` to
-       ``u_cmd_queue.second_data``)
+   * - Top routing and LVS
+     - 1 short on M6 at S0's east edge (79.89, 128.91 um): ``res_in[200]`` crosses the pin of S0's unused
+       feedthrough output ``ft_res_out[1]`` (2 router markers)
      - 0
-     - ``top_second_pass``
-   * - Top hold, SS
-     - -0.6 ps in func and -0.2 ps in shift on ``m_axi_rvalid`` to ``u_axi.r_taken_q_reg``
+     - ``top_third_pass``
+   * - Top hold, FF
+     - -6.2 ps on 2 endpoints, ``u_dma.pack_low_q[59]_reg`` to the write data pins of staging buffer B
      - 0
-     - ``top_second_pass``
+     - ``top_third_pass``
    * - Top clock slew at TT
-     - 107.1 ps at ``slice_rst_q[3]_reg/CLK``, after the ECO run swapped clock tree buffers
+     - 74.4 ps at ``slice_rst_q[3]_reg/CLK``
      - 60 ps
-     - ``top_second_pass``
+     - ``top_third_pass``
    * - Top slew
-     - 33 pins over their limit at SS (58 at FF), worst 678 ps against 320 ps
+     - 22 pins over their limit at SS (44 at FF), one net of 84 loads, worst 345 ps against 320 ps
      - 0 pins
-     - ``top_second_pass``
-   * - Top static drop
-     - 10.6% (VDD) and 9.6% (VSS) at a clock buffer between the staging buffers (70.6, 50.5 um)
-     - 2.5%
-     - ``top_second_pass``
-   * - Top DRC
-     - 112 M4.S.2 markers where a router wire ends 36 nm from the M4 cover of a bank supply pin inside the
-       slices, and 1 M9.L.1 at the west edge
-     - 0
-     - ``top_second_pass``
-   * - Flat timing, SS
-     - hold -15.4 ps on the AXI4 ports, -5.1 ps on the command and response ports, -3.8 ps on the scan ports,
-       -1.9 ps from S1 to the spine
-     - 0
-     - own checks, record *Own checks and hand-off on the second routed pass*
+     - ``top_third_pass``
 
-Routing (no router marker) and LVS (clean) passed in ``top_second_pass``. The figures above come from a database
-whose post-route ECO also swapped clock tree buffers; the ECO script has been corrected since and not yet run at
-the top. The slice itself is signed off (SIGNOFF PASS in ``slice_third_pass``, setup +7.7 ps at SS, hold +6.9 ps
-at FF).
+Setup at SS (+3.6 ps), hold at SS (+11.2 ps), the static drop, DRC on the deck's drawn windows, the port skew and
+flat timing at every crossing and port in both modes at SS and FF passed in ``top_third_pass`` and its own
+checks. The slice itself is signed off (SIGNOFF PASS in ``slice_fourth_pass``, setup +9.5 ps at SS, hold
++7.8 ps at FF).

@@ -59,3 +59,11 @@ slice_fourth_pass,vpu_slice,global route,6.9,,10.0,0,,
 slice_fourth_pass,vpu_slice,detailed route (7 passes),,,,,0,
 slice_fourth_pass,vpu_slice,eco (2 swaps; final report),9.5,,5.7,,0,3016
 slice_fourth_pass,vpu_slice,signoff,9.5,,7.8,,0,
+top_third_pass_trial,bluster_vpu,global route (scratch; after hold passes and SS setup),21.8,,10.0,0,,
+top_third_pass_margin15,bluster_vpu,global route (hold margin 15 ps; stopped),3.3,,,0,,
+top_third_pass,bluster_vpu,place,24.0,0.0,,,,30172
+top_third_pass,bluster_vpu,clock tree,18.0,,-47.9,,,
+top_third_pass,bluster_vpu,global route (after hold passes and SS setup),22.0,,11.7,0,,
+top_third_pass,bluster_vpu,detailed route (50 passes),-27.3,-397.7,16.8,,2,
+top_third_pass,bluster_vpu,eco (flavour swaps; extracted),3.6,0.0,-6.2,,2,30489
+top_third_pass,bluster_vpu,signoff,3.6,,-6.2,,2,

@@ -694,7 +694,8 @@ foreach mode {func shift} {
   foreach corner {SS FF} {
     set log $flat_dir/${mode}_$corner.log
     set lines [split [read_text $log] \n]
-    set first [lsearch -regexp $lines {^flat_timing: }]
+    # The header names the mode and corner; lines before it name the port delays' reference pins.
+    set first [lsearch -regexp $lines {^flat_timing: \S+ at \S+ with }]
     if {$first < 0 || ![regexp {^flat_timing: (\S+) at (\S+) with (.*)$} [lindex $lines $first] -> got_mode got_corner source]} {
       fail "$log has no flat_timing header line"
     }
@@ -762,7 +763,9 @@ foreach mode {func shift} {
         if {![info exists worst($crossing,$type)]} {
           fail "$report has no $type path for '$crossing'"
         }
-        if {abs($worst($crossing,$type) - $figure) > 0.051} {
+        # Both figures are rounded to 0.1 ps on their own (9212.8 against 9212.9 in the third pass), so they may
+        # differ by one step.
+        if {abs($worst($crossing,$type) - $figure) > 0.101} {
           fail "$report gives $worst($crossing,$type) ps for the $type path of '$crossing', the log $figure ps"
         }
       }

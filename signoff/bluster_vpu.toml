@@ -77,120 +77,361 @@ reason = "the registers are 32-bit words, addressed by bits 11:2"
 # BUMPS: written by scripts/bump_sources.tcl from build/bluster_vpu/6_final.odb; do not edit by hand
 [power]
 sources.VDD = [
-  ["M9", 15.900, 17.000],
-  ["M9", 15.900, 20.000],
-  ["M9", 15.900, 23.000],
-  ["M9", 15.900, 26.000],
-  ["M9", 15.900, 29.000],
-  ["M9", 15.900, 32.000],
-  ["M9", 15.900, 67.000],
-  ["M9", 15.900, 70.000],
-  ["M9", 15.900, 73.000],
-  ["M9", 15.900, 76.000],
-  ["M9", 15.900, 79.000],
-  ["M9", 15.900, 82.000],
-  ["M9", 15.900, 117.000],
-  ["M9", 15.900, 120.000],
-  ["M9", 15.900, 123.000],
-  ["M9", 15.900, 126.000],
-  ["M9", 15.900, 129.000],
-  ["M9", 15.900, 132.000],
-  ["M9", 15.900, 167.000],
-  ["M9", 15.900, 170.000],
-  ["M9", 15.900, 173.000],
-  ["M9", 15.900, 176.000],
-  ["M9", 15.900, 179.000],
-  ["M9", 65.900, 17.000],
-  ["M9", 65.900, 20.000],
-  ["M9", 65.900, 23.000],
-  ["M9", 65.900, 26.000],
-  ["M9", 65.900, 29.000],
-  ["M9", 65.900, 32.000],
-  ["M9", 65.900, 67.000],
-  ["M9", 65.900, 70.000],
-  ["M9", 65.900, 73.000],
-  ["M9", 65.900, 76.000],
-  ["M9", 65.900, 79.000],
-  ["M9", 65.900, 82.000],
-  ["M9", 65.900, 117.000],
-  ["M9", 65.900, 120.000],
-  ["M9", 65.900, 123.000],
-  ["M9", 65.900, 126.000],
-  ["M9", 65.900, 129.000],
-  ["M9", 65.900, 132.000],
-  ["M9", 65.900, 167.000],
-  ["M9", 65.900, 170.000],
-  ["M9", 65.900, 173.000],
-  ["M9", 65.900, 176.000],
-  ["M9", 65.900, 179.000],
-  ["M9", 115.900, 17.000],
-  ["M9", 115.900, 20.000],
-  ["M9", 115.900, 23.000],
-  ["M9", 115.900, 26.000],
-  ["M9", 115.900, 29.000],
-  ["M9", 115.900, 32.000],
-  ["M9", 115.900, 67.000],
-  ["M9", 115.900, 70.000],
-  ["M9", 115.900, 73.000],
-  ["M9", 115.900, 76.000],
-  ["M9", 115.900, 79.000],
-  ["M9", 115.900, 82.000],
-  ["M9", 115.900, 117.000],
-  ["M9", 115.900, 120.000],
-  ["M9", 115.900, 123.000],
-  ["M9", 115.900, 126.000],
-  ["M9", 115.900, 129.000],
-  ["M9", 115.900, 132.000],
-  ["M9", 115.900, 167.000],
-  ["M9", 115.900, 170.000],
-  ["M9", 115.900, 173.000],
-  ["M9", 115.900, 176.000],
-  ["M9", 115.900, 179.000],
-  ["M9", 165.900, 17.000],
-  ["M9", 165.900, 20.000],
-  ["M9", 165.900, 23.000],
-  ["M9", 165.900, 26.000],
-  ["M9", 165.900, 29.000],
-  ["M9", 165.900, 32.000],
-  ["M9", 165.900, 67.000],
-  ["M9", 165.900, 70.000],
-  ["M9", 165.900, 73.000],
-  ["M9", 165.900, 76.000],
-  ["M9", 165.900, 79.000],
-  ["M9", 165.900, 82.000],
-  ["M9", 165.900, 117.000],
-  ["M9", 165.900, 120.000],
-  ["M9", 165.900, 123.000],
-  ["M9", 165.900, 126.000],
-  ["M9", 165.900, 129.000],
-  ["M9", 165.900, 132.000],
-  ["M9", 165.900, 167.000],
-  ["M9", 165.900, 170.000],
-  ["M9", 165.900, 173.000],
-  ["M9", 165.900, 176.000],
-  ["M9", 165.900, 179.000],
-  ["M9", 215.900, 17.000],
-  ["M9", 215.900, 20.000],
-  ["M9", 215.900, 23.000],
-  ["M9", 215.900, 26.000],
-  ["M9", 215.900, 29.000],
-  ["M9", 215.900, 32.000],
-  ["M9", 215.900, 67.000],
-  ["M9", 215.900, 70.000],
-  ["M9", 215.900, 73.000],
-  ["M9", 215.900, 76.000],
-  ["M9", 215.900, 79.000],
-  ["M9", 265.900, 17.000],
-  ["M9", 265.900, 20.000],
-  ["M9", 265.900, 23.000],
-  ["M9", 265.900, 26.000],
-  ["M9", 265.900, 29.000],
-  ["M9", 265.900, 32.000],
-  ["M9", 265.900, 67.000],
-  ["M9", 265.900, 70.000],
-  ["M9", 265.900, 73.000],
-  ["M9", 265.900, 76.000],
-  ["M9", 265.900, 79.000],
+  ["M9", 16.500, 17.000],
+  ["M9", 16.500, 20.000],
+  ["M9", 16.500, 23.000],
+  ["M9", 16.500, 26.000],
+  ["M9", 16.500, 29.000],
+  ["M9", 16.500, 32.000],
+  ["M9", 10.250, 17.000],
+  ["M9", 10.250, 20.000],
+  ["M9", 10.250, 23.000],
+  ["M9", 10.250, 26.000],
+  ["M9", 10.250, 29.000],
+  ["M9", 10.250, 32.000],
+  ["M9", 4.000, 17.000],
+  ["M9", 4.000, 20.000],
+  ["M9", 4.000, 23.000],
+  ["M9", 4.000, 26.000],
+  ["M9", 4.000, 29.000],
+  ["M9", 4.000, 32.000],
+  ["M9", 16.500, 67.000],
+  ["M9", 16.500, 70.000],
+  ["M9", 16.500, 73.000],
+  ["M9", 16.500, 76.000],
+  ["M9", 16.500, 79.000],
+  ["M9", 16.500, 82.000],
+  ["M9", 10.250, 67.000],
+  ["M9", 10.250, 70.000],
+  ["M9", 10.250, 73.000],
+  ["M9", 10.250, 76.000],
+  ["M9", 10.250, 79.000],
+  ["M9", 10.250, 82.000],
+  ["M9", 4.000, 67.000],
+  ["M9", 4.000, 70.000],
+  ["M9", 4.000, 73.000],
+  ["M9", 4.000, 76.000],
+  ["M9", 4.000, 79.000],
+  ["M9", 4.000, 82.000],
+  ["M9", 16.500, 117.000],
+  ["M9", 16.500, 120.000],
+  ["M9", 16.500, 123.000],
+  ["M9", 16.500, 126.000],
+  ["M9", 16.500, 129.000],
+  ["M9", 16.500, 132.000],
+  ["M9", 10.250, 117.000],
+  ["M9", 10.250, 120.000],
+  ["M9", 10.250, 123.000],
+  ["M9", 10.250, 126.000],
+  ["M9", 10.250, 129.000],
+  ["M9", 10.250, 132.000],
+  ["M9", 4.000, 117.000],
+  ["M9", 4.000, 120.000],
+  ["M9", 4.000, 123.000],
+  ["M9", 4.000, 126.000],
+  ["M9", 4.000, 129.000],
+  ["M9", 4.000, 132.000],
+  ["M9", 16.500, 167.000],
+  ["M9", 16.500, 170.000],
+  ["M9", 16.500, 173.000],
+  ["M9", 16.500, 176.000],
+  ["M9", 16.500, 179.000],
+  ["M9", 16.500, 182.000],
+  ["M9", 10.250, 167.000],
+  ["M9", 10.250, 170.000],
+  ["M9", 10.250, 173.000],
+  ["M9", 10.250, 176.000],
+  ["M9", 10.250, 179.000],
+  ["M9", 10.250, 182.000],
+  ["M9", 4.000, 167.000],
+  ["M9", 4.000, 170.000],
+  ["M9", 4.000, 173.000],
+  ["M9", 4.000, 176.000],
+  ["M9", 4.000, 179.000],
+  ["M9", 4.000, 182.000],
+  ["M9", 66.500, 17.000],
+  ["M9", 66.500, 20.000],
+  ["M9", 66.500, 23.000],
+  ["M9", 66.500, 26.000],
+  ["M9", 66.500, 29.000],
+  ["M9", 66.500, 32.000],
+  ["M9", 60.250, 17.000],
+  ["M9", 60.250, 20.000],
+  ["M9", 60.250, 23.000],
+  ["M9", 60.250, 26.000],
+  ["M9", 60.250, 29.000],
+  ["M9", 60.250, 32.000],
+  ["M9", 54.000, 17.000],
+  ["M9", 54.000, 20.000],
+  ["M9", 54.000, 23.000],
+  ["M9", 54.000, 26.000],
+  ["M9", 54.000, 29.000],
+  ["M9", 54.000, 32.000],
+  ["M9", 66.500, 67.000],
+  ["M9", 66.500, 70.000],
+  ["M9", 66.500, 73.000],
+  ["M9", 66.500, 76.000],
+  ["M9", 66.500, 79.000],
+  ["M9", 66.500, 82.000],
+  ["M9", 60.250, 67.000],
+  ["M9", 60.250, 70.000],
+  ["M9", 60.250, 73.000],
+  ["M9", 60.250, 76.000],
+  ["M9", 60.250, 79.000],
+  ["M9", 60.250, 82.000],
+  ["M9", 54.000, 67.000],
+  ["M9", 54.000, 70.000],
+  ["M9", 54.000, 73.000],
+  ["M9", 54.000, 76.000],
+  ["M9", 54.000, 79.000],
+  ["M9", 54.000, 82.000],
+  ["M9", 66.500, 117.000],
+  ["M9", 66.500, 120.000],
+  ["M9", 66.500, 123.000],
+  ["M9", 66.500, 126.000],
+  ["M9", 66.500, 129.000],
+  ["M9", 66.500, 132.000],
+  ["M9", 60.250, 117.000],
+  ["M9", 60.250, 120.000],
+  ["M9", 60.250, 123.000],
+  ["M9", 60.250, 126.000],
+  ["M9", 60.250, 129.000],
+  ["M9", 60.250, 132.000],
+  ["M9", 54.000, 117.000],
+  ["M9", 54.000, 120.000],
+  ["M9", 54.000, 123.000],
+  ["M9", 54.000, 126.000],
+  ["M9", 54.000, 129.000],
+  ["M9", 54.000, 132.000],
+  ["M9", 66.500, 167.000],
+  ["M9", 66.500, 170.000],
+  ["M9", 66.500, 173.000],
+  ["M9", 66.500, 176.000],
+  ["M9", 66.500, 179.000],
+  ["M9", 66.500, 182.000],
+  ["M9", 60.250, 167.000],
+  ["M9", 60.250, 170.000],
+  ["M9", 60.250, 173.000],
+  ["M9", 60.250, 176.000],
+  ["M9", 60.250, 179.000],
+  ["M9", 60.250, 182.000],
+  ["M9", 54.000, 167.000],
+  ["M9", 54.000, 170.000],
+  ["M9", 54.000, 173.000],
+  ["M9", 54.000, 176.000],
+  ["M9", 54.000, 179.000],
+  ["M9", 54.000, 182.000],
+  ["M9", 116.500, 17.000],
+  ["M9", 116.500, 20.000],
+  ["M9", 116.500, 23.000],
+  ["M9", 116.500, 26.000],
+  ["M9", 116.500, 29.000],
+  ["M9", 116.500, 32.000],
+  ["M9", 110.250, 17.000],
+  ["M9", 110.250, 20.000],
+  ["M9", 110.250, 23.000],
+  ["M9", 110.250, 26.000],
+  ["M9", 110.250, 29.000],
+  ["M9", 110.250, 32.000],
+  ["M9", 104.000, 17.000],
+  ["M9", 104.000, 20.000],
+  ["M9", 104.000, 23.000],
+  ["M9", 104.000, 26.000],
+  ["M9", 104.000, 29.000],
+  ["M9", 104.000, 32.000],
+  ["M9", 116.500, 67.000],
+  ["M9", 116.500, 70.000],
+  ["M9", 116.500, 73.000],
+  ["M9", 116.500, 76.000],
+  ["M9", 116.500, 79.000],
+  ["M9", 116.500, 82.000],
+  ["M9", 110.250, 67.000],
+  ["M9", 110.250, 70.000],
+  ["M9", 110.250, 73.000],
+  ["M9", 110.250, 76.000],
+  ["M9", 110.250, 79.000],
+  ["M9", 110.250, 82.000],
+  ["M9", 104.000, 67.000],
+  ["M9", 104.000, 70.000],
+  ["M9", 104.000, 73.000],
+  ["M9", 104.000, 76.000],
+  ["M9", 104.000, 79.000],
+  ["M9", 104.000, 82.000],
+  ["M9", 116.500, 117.000],
+  ["M9", 116.500, 120.000],
+  ["M9", 116.500, 123.000],
+  ["M9", 116.500, 126.000],
+  ["M9", 116.500, 129.000],
+  ["M9", 116.500, 132.000],
+  ["M9", 110.250, 117.000],
+  ["M9", 110.250, 120.000],
+  ["M9", 110.250, 123.000],
+  ["M9", 110.250, 126.000],
+  ["M9", 110.250, 129.000],
+  ["M9", 110.250, 132.000],
+  ["M9", 104.000, 117.000],
+  ["M9", 104.000, 120.000],
+  ["M9", 104.000, 123.000],
+  ["M9", 104.000, 126.000],
+  ["M9", 104.000, 129.000],
+  ["M9", 104.000, 132.000],
+  ["M9", 116.500, 167.000],
+  ["M9", 116.500, 170.000],
+  ["M9", 116.500, 173.000],
+  ["M9", 116.500, 176.000],
+  ["M9", 116.500, 179.000],
+  ["M9", 116.500, 182.000],
+  ["M9", 110.250, 167.000],
+  ["M9", 110.250, 170.000],
+  ["M9", 110.250, 173.000],
+  ["M9", 110.250, 176.000],
+  ["M9", 110.250, 179.000],
+  ["M9", 110.250, 182.000],
+  ["M9", 104.000, 167.000],
+  ["M9", 104.000, 170.000],
+  ["M9", 104.000, 173.000],
+  ["M9", 104.000, 176.000],
+  ["M9", 104.000, 179.000],
+  ["M9", 104.000, 182.000],
+  ["M9", 166.500, 17.000],
+  ["M9", 166.500, 20.000],
+  ["M9", 166.500, 23.000],
+  ["M9", 166.500, 26.000],
+  ["M9", 166.500, 29.000],
+  ["M9", 166.500, 32.000],
+  ["M9", 160.250, 17.000],
+  ["M9", 160.250, 20.000],
+  ["M9", 160.250, 23.000],
+  ["M9", 160.250, 26.000],
+  ["M9", 160.250, 29.000],
+  ["M9", 160.250, 32.000],
+  ["M9", 154.000, 17.000],
+  ["M9", 154.000, 20.000],
+  ["M9", 154.000, 23.000],
+  ["M9", 154.000, 26.000],
+  ["M9", 154.000, 29.000],
+  ["M9", 154.000, 32.000],
+  ["M9", 166.500, 67.000],
+  ["M9", 166.500, 70.000],
+  ["M9", 166.500, 73.000],
+  ["M9", 166.500, 76.000],
+  ["M9", 166.500, 79.000],
+  ["M9", 166.500, 82.000],
+  ["M9", 160.250, 67.000],
+  ["M9", 160.250, 70.000],
+  ["M9", 160.250, 73.000],
+  ["M9", 160.250, 76.000],
+  ["M9", 160.250, 79.000],
+  ["M9", 160.250, 82.000],
+  ["M9", 154.000, 67.000],
+  ["M9", 154.000, 70.000],
+  ["M9", 154.000, 73.000],
+  ["M9", 154.000, 76.000],
+  ["M9", 154.000, 79.000],
+  ["M9", 154.000, 82.000],
+  ["M9", 166.500, 117.000],
+  ["M9", 166.500, 120.000],
+  ["M9", 166.500, 123.000],
+  ["M9", 166.500, 126.000],
+  ["M9", 166.500, 129.000],
+  ["M9", 166.500, 132.000],
+  ["M9", 160.250, 117.000],
+  ["M9", 160.250, 120.000],
+  ["M9", 160.250, 123.000],
+  ["M9", 160.250, 126.000],
+  ["M9", 160.250, 129.000],
+  ["M9", 160.250, 132.000],
+  ["M9", 154.000, 117.000],
+  ["M9", 154.000, 120.000],
+  ["M9", 154.000, 123.000],
+  ["M9", 154.000, 126.000],
+  ["M9", 154.000, 129.000],
+  ["M9", 154.000, 132.000],
+  ["M9", 166.500, 167.000],
+  ["M9", 166.500, 170.000],
+  ["M9", 166.500, 173.000],
+  ["M9", 166.500, 176.000],
+  ["M9", 166.500, 179.000],
+  ["M9", 166.500, 182.000],
+  ["M9", 160.250, 167.000],
+  ["M9", 160.250, 170.000],
+  ["M9", 160.250, 173.000],
+  ["M9", 160.250, 176.000],
+  ["M9", 160.250, 179.000],
+  ["M9", 160.250, 182.000],
+  ["M9", 154.000, 167.000],
+  ["M9", 154.000, 170.000],
+  ["M9", 154.000, 173.000],
+  ["M9", 154.000, 176.000],
+  ["M9", 154.000, 179.000],
+  ["M9", 154.000, 182.000],
+  ["M9", 216.500, 17.000],
+  ["M9", 216.500, 20.000],
+  ["M9", 216.500, 23.000],
+  ["M9", 216.500, 26.000],
+  ["M9", 216.500, 29.000],
+  ["M9", 216.500, 32.000],
+  ["M9", 210.250, 17.000],
+  ["M9", 210.250, 20.000],
+  ["M9", 210.250, 23.000],
+  ["M9", 210.250, 26.000],
+  ["M9", 210.250, 29.000],
+  ["M9", 210.250, 32.000],
+  ["M9", 204.000, 17.000],
+  ["M9", 204.000, 20.000],
+  ["M9", 204.000, 23.000],
+  ["M9", 204.000, 26.000],
+  ["M9", 204.000, 29.000],
+  ["M9", 204.000, 32.000],
+  ["M9", 216.500, 67.000],
+  ["M9", 216.500, 70.000],
+  ["M9", 216.500, 73.000],
+  ["M9", 216.500, 76.000],
+  ["M9", 216.500, 79.000],
+  ["M9", 210.250, 67.000],
+  ["M9", 210.250, 70.000],
+  ["M9", 210.250, 73.000],
+  ["M9", 210.250, 76.000],
+  ["M9", 210.250, 79.000],
+  ["M9", 204.000, 67.000],
+  ["M9", 204.000, 70.000],
+  ["M9", 204.000, 73.000],
+  ["M9", 204.000, 76.000],
+  ["M9", 204.000, 79.000],
+  ["M9", 204.000, 82.000],
+  ["M9", 266.500, 17.000],
+  ["M9", 266.500, 20.000],
+  ["M9", 266.500, 23.000],
+  ["M9", 266.500, 26.000],
+  ["M9", 266.500, 29.000],
+  ["M9", 266.500, 32.000],
+  ["M9", 260.250, 17.000],
+  ["M9", 260.250, 20.000],
+  ["M9", 260.250, 23.000],
+  ["M9", 260.250, 26.000],
+  ["M9", 260.250, 29.000],
+  ["M9", 260.250, 32.000],
+  ["M9", 254.000, 17.000],
+  ["M9", 254.000, 20.000],
+  ["M9", 254.000, 23.000],
+  ["M9", 254.000, 26.000],
+  ["M9", 254.000, 29.000],
+  ["M9", 254.000, 32.000],
+  ["M9", 266.500, 67.000],
+  ["M9", 266.500, 70.000],
+  ["M9", 266.500, 73.000],
+  ["M9", 266.500, 76.000],
+  ["M9", 266.500, 79.000],
+  ["M9", 260.250, 67.000],
+  ["M9", 260.250, 70.000],
+  ["M9", 260.250, 73.000],
+  ["M9", 260.250, 76.000],
+  ["M9", 260.250, 79.000],
+  ["M9", 254.000, 67.000],
+  ["M9", 254.000, 70.000],
+  ["M9", 254.000, 73.000],
+  ["M9", 254.000, 76.000],
+  ["M9", 254.000, 79.000],
 ]
 sources.VSS = [
   ["M9", 38.500, 17.000],
@@ -199,97 +440,323 @@ sources.VSS = [
   ["M9", 38.500, 26.000],
   ["M9", 38.500, 29.000],
   ["M9", 38.500, 32.000],
+  ["M9", 32.250, 17.000],
+  ["M9", 32.250, 20.000],
+  ["M9", 32.250, 23.000],
+  ["M9", 32.250, 26.000],
+  ["M9", 32.250, 29.000],
+  ["M9", 32.250, 32.000],
+  ["M9", 26.000, 17.000],
+  ["M9", 26.000, 20.000],
+  ["M9", 26.000, 23.000],
+  ["M9", 26.000, 26.000],
+  ["M9", 26.000, 29.000],
+  ["M9", 26.000, 32.000],
   ["M9", 38.500, 67.000],
   ["M9", 38.500, 70.000],
   ["M9", 38.500, 73.000],
   ["M9", 38.500, 76.000],
   ["M9", 38.500, 79.000],
   ["M9", 38.500, 82.000],
+  ["M9", 32.250, 67.000],
+  ["M9", 32.250, 70.000],
+  ["M9", 32.250, 73.000],
+  ["M9", 32.250, 76.000],
+  ["M9", 32.250, 79.000],
+  ["M9", 32.250, 82.000],
+  ["M9", 26.000, 67.000],
+  ["M9", 26.000, 70.000],
+  ["M9", 26.000, 73.000],
+  ["M9", 26.000, 76.000],
+  ["M9", 26.000, 79.000],
+  ["M9", 26.000, 82.000],
   ["M9", 38.500, 117.000],
   ["M9", 38.500, 120.000],
   ["M9", 38.500, 123.000],
   ["M9", 38.500, 126.000],
   ["M9", 38.500, 129.000],
   ["M9", 38.500, 132.000],
+  ["M9", 32.250, 117.000],
+  ["M9", 32.250, 120.000],
+  ["M9", 32.250, 123.000],
+  ["M9", 32.250, 126.000],
+  ["M9", 32.250, 129.000],
+  ["M9", 32.250, 132.000],
+  ["M9", 26.000, 117.000],
+  ["M9", 26.000, 120.000],
+  ["M9", 26.000, 123.000],
+  ["M9", 26.000, 126.000],
+  ["M9", 26.000, 129.000],
+  ["M9", 26.000, 132.000],
   ["M9", 38.500, 167.000],
   ["M9", 38.500, 170.000],
   ["M9", 38.500, 173.000],
   ["M9", 38.500, 176.000],
+  ["M9", 38.500, 179.000],
+  ["M9", 38.500, 182.000],
+  ["M9", 32.250, 167.000],
+  ["M9", 32.250, 170.000],
+  ["M9", 32.250, 173.000],
+  ["M9", 32.250, 176.000],
+  ["M9", 32.250, 179.000],
+  ["M9", 32.250, 182.000],
+  ["M9", 26.000, 167.000],
+  ["M9", 26.000, 170.000],
+  ["M9", 26.000, 173.000],
+  ["M9", 26.000, 176.000],
+  ["M9", 26.000, 179.000],
+  ["M9", 26.000, 182.000],
   ["M9", 88.500, 17.000],
   ["M9", 88.500, 20.000],
   ["M9", 88.500, 23.000],
   ["M9", 88.500, 26.000],
   ["M9", 88.500, 29.000],
   ["M9", 88.500, 32.000],
+  ["M9", 82.250, 17.000],
+  ["M9", 82.250, 20.000],
+  ["M9", 82.250, 23.000],
+  ["M9", 82.250, 26.000],
+  ["M9", 82.250, 29.000],
+  ["M9", 82.250, 32.000],
+  ["M9", 76.000, 17.000],
+  ["M9", 76.000, 20.000],
+  ["M9", 76.000, 23.000],
+  ["M9", 76.000, 26.000],
+  ["M9", 76.000, 29.000],
+  ["M9", 76.000, 32.000],
   ["M9", 88.500, 67.000],
   ["M9", 88.500, 70.000],
   ["M9", 88.500, 73.000],
   ["M9", 88.500, 76.000],
   ["M9", 88.500, 79.000],
   ["M9", 88.500, 82.000],
+  ["M9", 82.250, 67.000],
+  ["M9", 82.250, 70.000],
+  ["M9", 82.250, 73.000],
+  ["M9", 82.250, 76.000],
+  ["M9", 82.250, 79.000],
+  ["M9", 82.250, 82.000],
+  ["M9", 76.000, 67.000],
+  ["M9", 76.000, 70.000],
+  ["M9", 76.000, 73.000],
+  ["M9", 76.000, 76.000],
+  ["M9", 76.000, 79.000],
+  ["M9", 76.000, 82.000],
   ["M9", 88.500, 117.000],
   ["M9", 88.500, 120.000],
   ["M9", 88.500, 123.000],
   ["M9", 88.500, 126.000],
   ["M9", 88.500, 129.000],
   ["M9", 88.500, 132.000],
+  ["M9", 82.250, 117.000],
+  ["M9", 82.250, 120.000],
+  ["M9", 82.250, 123.000],
+  ["M9", 82.250, 126.000],
+  ["M9", 82.250, 129.000],
+  ["M9", 82.250, 132.000],
+  ["M9", 76.000, 117.000],
+  ["M9", 76.000, 120.000],
+  ["M9", 76.000, 123.000],
+  ["M9", 76.000, 126.000],
+  ["M9", 76.000, 129.000],
+  ["M9", 76.000, 132.000],
   ["M9", 88.500, 167.000],
   ["M9", 88.500, 170.000],
   ["M9", 88.500, 173.000],
   ["M9", 88.500, 176.000],
+  ["M9", 88.500, 179.000],
+  ["M9", 88.500, 182.000],
+  ["M9", 82.250, 167.000],
+  ["M9", 82.250, 170.000],
+  ["M9", 82.250, 173.000],
+  ["M9", 82.250, 176.000],
+  ["M9", 82.250, 179.000],
+  ["M9", 82.250, 182.000],
+  ["M9", 76.000, 167.000],
+  ["M9", 76.000, 170.000],
+  ["M9", 76.000, 173.000],
+  ["M9", 76.000, 176.000],
+  ["M9", 76.000, 179.000],
+  ["M9", 76.000, 182.000],
   ["M9", 138.500, 17.000],
   ["M9", 138.500, 20.000],
   ["M9", 138.500, 23.000],
   ["M9", 138.500, 26.000],
   ["M9", 138.500, 29.000],
   ["M9", 138.500, 32.000],
+  ["M9", 132.250, 17.000],
+  ["M9", 132.250, 20.000],
+  ["M9", 132.250, 23.000],
+  ["M9", 132.250, 26.000],
+  ["M9", 132.250, 29.000],
+  ["M9", 132.250, 32.000],
+  ["M9", 126.000, 17.000],
+  ["M9", 126.000, 20.000],
+  ["M9", 126.000, 23.000],
+  ["M9", 126.000, 26.000],
+  ["M9", 126.000, 29.000],
+  ["M9", 126.000, 32.000],
   ["M9", 138.500, 67.000],
   ["M9", 138.500, 70.000],
   ["M9", 138.500, 73.000],
   ["M9", 138.500, 76.000],
   ["M9", 138.500, 79.000],
   ["M9", 138.500, 82.000],
+  ["M9", 132.250, 67.000],
+  ["M9", 132.250, 70.000],
+  ["M9", 132.250, 73.000],
+  ["M9", 132.250, 76.000],
+  ["M9", 132.250, 79.000],
+  ["M9", 132.250, 82.000],
+  ["M9", 126.000, 67.000],
+  ["M9", 126.000, 70.000],
+  ["M9", 126.000, 73.000],
+  ["M9", 126.000, 76.000],
+  ["M9", 126.000, 79.000],
+  ["M9", 126.000, 82.000],
   ["M9", 138.500, 117.000],
   ["M9", 138.500, 120.000],
   ["M9", 138.500, 123.000],
   ["M9", 138.500, 126.000],
   ["M9", 138.500, 129.000],
   ["M9", 138.500, 132.000],
+  ["M9", 132.250, 117.000],
+  ["M9", 132.250, 120.000],
+  ["M9", 132.250, 123.000],
+  ["M9", 132.250, 126.000],
+  ["M9", 132.250, 129.000],
+  ["M9", 132.250, 132.000],
+  ["M9", 126.000, 117.000],
+  ["M9", 126.000, 120.000],
+  ["M9", 126.000, 123.000],
+  ["M9", 126.000, 126.000],
+  ["M9", 126.000, 129.000],
+  ["M9", 126.000, 132.000],
   ["M9", 138.500, 167.000],
   ["M9", 138.500, 170.000],
   ["M9", 138.500, 173.000],
   ["M9", 138.500, 176.000],
+  ["M9", 138.500, 179.000],
+  ["M9", 138.500, 182.000],
+  ["M9", 132.250, 167.000],
+  ["M9", 132.250, 170.000],
+  ["M9", 132.250, 173.000],
+  ["M9", 132.250, 176.000],
+  ["M9", 132.250, 179.000],
+  ["M9", 132.250, 182.000],
+  ["M9", 126.000, 167.000],
+  ["M9", 126.000, 170.000],
+  ["M9", 126.000, 173.000],
+  ["M9", 126.000, 176.000],
+  ["M9", 126.000, 179.000],
+  ["M9", 126.000, 182.000],
   ["M9", 188.500, 17.000],
   ["M9", 188.500, 20.000],
   ["M9", 188.500, 23.000],
   ["M9", 188.500, 26.000],
   ["M9", 188.500, 29.000],
   ["M9", 188.500, 32.000],
+  ["M9", 182.250, 17.000],
+  ["M9", 182.250, 20.000],
+  ["M9", 182.250, 23.000],
+  ["M9", 182.250, 26.000],
+  ["M9", 182.250, 29.000],
+  ["M9", 182.250, 32.000],
+  ["M9", 176.000, 17.000],
+  ["M9", 176.000, 20.000],
+  ["M9", 176.000, 23.000],
+  ["M9", 176.000, 26.000],
+  ["M9", 176.000, 29.000],
+  ["M9", 176.000, 32.000],
   ["M9", 188.500, 67.000],
   ["M9", 188.500, 70.000],
   ["M9", 188.500, 73.000],
   ["M9", 188.500, 76.000],
   ["M9", 188.500, 79.000],
   ["M9", 188.500, 82.000],
+  ["M9", 182.250, 67.000],
+  ["M9", 182.250, 70.000],
+  ["M9", 182.250, 73.000],
+  ["M9", 182.250, 76.000],
+  ["M9", 182.250, 79.000],
+  ["M9", 182.250, 82.000],
+  ["M9", 176.000, 67.000],
+  ["M9", 176.000, 70.000],
+  ["M9", 176.000, 73.000],
+  ["M9", 176.000, 76.000],
+  ["M9", 176.000, 79.000],
+  ["M9", 176.000, 82.000],
   ["M9", 188.500, 117.000],
   ["M9", 188.500, 120.000],
   ["M9", 188.500, 123.000],
   ["M9", 188.500, 126.000],
   ["M9", 188.500, 129.000],
   ["M9", 188.500, 132.000],
+  ["M9", 182.250, 117.000],
+  ["M9", 182.250, 120.000],
+  ["M9", 182.250, 123.000],
+  ["M9", 182.250, 126.000],
+  ["M9", 182.250, 129.000],
+  ["M9", 182.250, 132.000],
+  ["M9", 176.000, 117.000],
+  ["M9", 176.000, 120.000],
+  ["M9", 176.000, 123.000],
+  ["M9", 176.000, 126.000],
+  ["M9", 176.000, 129.000],
+  ["M9", 176.000, 132.000],
   ["M9", 188.500, 167.000],
   ["M9", 188.500, 170.000],
   ["M9", 188.500, 173.000],
   ["M9", 188.500, 176.000],
+  ["M9", 188.500, 179.000],
+  ["M9", 188.500, 182.000],
+  ["M9", 182.250, 167.000],
+  ["M9", 182.250, 170.000],
+  ["M9", 182.250, 173.000],
+  ["M9", 182.250, 176.000],
+  ["M9", 182.250, 179.000],
+  ["M9", 182.250, 182.000],
+  ["M9", 176.000, 167.000],
+  ["M9", 176.000, 170.000],
+  ["M9", 176.000, 173.000],
+  ["M9", 176.000, 176.000],
+  ["M9", 176.000, 179.000],
+  ["M9", 176.000, 182.000],
   ["M9", 238.500, 17.000],
   ["M9", 238.500, 20.000],
   ["M9", 238.500, 23.000],
   ["M9", 238.500, 26.000],
   ["M9", 238.500, 29.000],
   ["M9", 238.500, 32.000],
+  ["M9", 232.250, 17.000],
+  ["M9", 232.250, 20.000],
+  ["M9", 232.250, 23.000],
+  ["M9", 232.250, 26.000],
+  ["M9", 232.250, 29.000],
+  ["M9", 232.250, 32.000],
+  ["M9", 226.000, 17.000],
+  ["M9", 226.000, 20.000],
+  ["M9", 226.000, 23.000],
+  ["M9", 226.000, 26.000],
+  ["M9", 226.000, 29.000],
+  ["M9", 226.000, 32.000],
   ["M9", 238.500, 67.000],
   ["M9", 238.500, 70.000],
   ["M9", 238.500, 73.000],
   ["M9", 238.500, 76.000],
+  ["M9", 238.500, 79.000],
+  ["M9", 238.500, 82.000],
+  ["M9", 232.250, 67.000],
+  ["M9", 232.250, 70.000],
+  ["M9", 232.250, 73.000],
+  ["M9", 232.250, 76.000],
+  ["M9", 232.250, 79.000],
+  ["M9", 232.250, 82.000],
+  ["M9", 226.000, 67.000],
+  ["M9", 226.000, 70.000],
+  ["M9", 226.000, 73.000],
+  ["M9", 226.000, 76.000],
+  ["M9", 226.000, 79.000],
+  ["M9", 226.000, 82.000],
 ]
 # END BUMPS

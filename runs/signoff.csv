@@ -9,13 +9,13 @@ bluster_vpu,die_area_um2,53640.6
 bluster_vpu,dot_rate_margin,0
 bluster_vpu,excepted_endpoints,0
 bluster_vpu,exceptions,3
-bluster_vpu,hold_slack_ns,-0.000639
+bluster_vpu,hold_slack_ns,-0.006248
 bluster_vpu,period_ns,1
-bluster_vpu,power_mw,219.999
-bluster_vpu,setup_slack_ns,-0.002577
+bluster_vpu,power_mw,220.156
+bluster_vpu,setup_slack_ns,0.003597
 bluster_vpu,synth_cells,29492
 bluster_vpu,timed_endpoints,26434
-bluster_vpu,wire_length_um,361137
+bluster_vpu,wire_length_um,361097
 vpu_slice,bench_cycles,3912
 vpu_slice,bench_dot_macs_per_cycle,32
 vpu_slice,bench_mul_lanes,8
@@ -25,10 +25,10 @@ vpu_slice,core_area_um2,5393.43
 vpu_slice,die_area_um2,5715.36
 vpu_slice,excepted_endpoints,0
 vpu_slice,exceptions,3
-vpu_slice,hold_slack_ns,0.00699
+vpu_slice,hold_slack_ns,0.007772
 vpu_slice,period_ns,1
-vpu_slice,power_mw,44.067
-vpu_slice,setup_slack_ns,0.0092
+vpu_slice,power_mw,44.0788
+vpu_slice,setup_slack_ns,0.00954
 vpu_slice,synth_cells,13662
 vpu_slice,timed_endpoints,6584
-vpu_slice,wire_length_um,146466
+vpu_slice,wire_length_um,147059

@@ -101,7 +101,10 @@ markers after its first pass to 1,565, 1,072, 23 and 3, and stopped after 50 pas
 feedthrough output ``ft_res_out[1]`` at S0's east edge. A script (not in the flow) took the net's wires off the
 routed database and routed it again incrementally (``global_route -start_incremental``, ``detailed_route``): its
 first pass took 20 minutes over the whole design, and after ten passes the same 2 markers were left, so it was
-stopped before it wrote anything, and the ECO ran on the database with the 2 markers.
+stopped before it wrote anything, and the ECO ran on the database with the 2 markers. A second try in a scratch
+copy, on the 29 signal nets with a pin within 1.5 um of the markers (the pin's neighbours on S0's edge), went
+125, 58, 58 and then 2 markers for six passes, and was stopped; where those 2 lay was not read. Neither script is
+in the flow.
 
 The ECO's hold passes left 5 endpoints at FF with no cell to swap, all on write data pins of staging buffer B,
 worst ``u_dma.u_stage_b.u_macro/wd_in[59]`` at -6.2 ps. The setup pass left 22 pins over their slew limit at SS,

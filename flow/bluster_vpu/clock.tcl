@@ -9,6 +9,58 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
 
+# DISTANT REGISTERS
+# A register far from the other sinks gets no leaf buffer. In the third pass the builder hung slice_rst_q[3]_reg,
+# in the channel between S2 and S3, straight on a level-5 net from the spine 85 um away, and its clock pin had
+# 74.4 ps of slew at TT against sign-off's 60. Each register whose clock pin lies more than 30 um from its driver
+# gets a buffer beside it, shared with the other such registers of the same net within 10 um.
+set design [ord::get_db_block]
+set far_limit [expr {30 * [$design getDbUnitsPerMicron]}]
+set near_limit [expr {10 * [$design getDbUnitsPerMicron]}]
+set far_buffers 0
+set far_registers 0
+foreach net [$design getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set local {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set shared ""
+    foreach {buffer buffer_x buffer_y} $local {
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $near_limit} {
+        set shared $buffer
+        break
+      }
+    }
+    if {$shared eq ""} {
+      set shared [odb::dbInst_create $design [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_far_$far_buffers]
+      set far_net [odb::dbNet_create $design clknet_far_$far_buffers]
+      $far_net setSigType CLOCK
+      [$shared findITerm A] connect $net
+      [$shared findITerm Y] connect $far_net
+      $shared setLocation $x $y
+      $shared setPlacementStatus PLACED
+      lappend local $shared $x $y
+      incr far_buffers
+    }
+    $iterm disconnect
+    $iterm connect [[$shared findITerm Y] getNet]
+    incr far_registers
+    puts "clock: [[$iterm getInst] getName] [format %.1f [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$design getDbUnitsPerMicron])}]] um from [[$driver getInst] getName], on [$shared getName]"
+  }
+}
+puts "clock: $far_registers distant registers on $far_buffers buffers"
+
 # CONTROL CLOCK GATE
 # The tree builder balances the control clock gate with the slices, and puts a chain of delay buffers ahead of it
 # that clocks its registers about 400 ps after the others at SS. The gate is moved up the chain one buffer at a

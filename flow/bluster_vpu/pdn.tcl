@@ -98,3 +98,34 @@ foreach net {VDD VSS} {
   }
 }
 puts "pdn: $clipped supply pin shapes cut back to the outline"
+
+# UNUSED SLICE PINS
+# The feedthrough pins at the ends of the chains have no net at the top. In the third pass the router landed a
+# VIA67 of res_in[200] on M7 along S0's east edge onto the tip of S0's unused ft_res_out[1] on M6, and kept that
+# short from its 30th pass to its 50th and last. Each unused pin gets an obstruction on its layer over its shape,
+# reaching 0.2 um further along its length on both sides, so that no top wire or via lands on it or beside its end.
+# They are made after the grid, which is built as before.
+set design [ord::get_db_block]
+set unused_pins 0
+foreach inst [$design getInsts] {
+  if {[[$inst getMaster] getName] ne "vpu_slice"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"
+        || ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set box [$iterm getBBox]
+    set reach [expr {round(0.2 * [$design getDbUnitsPerMicron])}]
+    if {[$box dx] >= [$box dy]} {
+      odb::dbObstruction_create $design $layer [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]
+    } else {
+      odb::dbObstruction_create $design $layer [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMax] + $reach}]
+    }
+    incr unused_pins
+  }
+}
+puts "pdn: $unused_pins unused slice pins under obstructions"

@@ -32,6 +32,16 @@ set place_density 0.62
 set place_modes {-timing_driven}
 set cell_padding 1      ;# sites
 set setup_margin 20     ;# ps
+# In the third pass timing repair left a BUFx24 driving 84 loads over 10 x 20 um (a select of the command queue's
+# second entry). Routed, its wire delay was 103 ps and its far loads had 345 ps of slew against 320: the worst setup
+# path of the routed top ran through it, and it was the only net over its slew limit. 52 nets had more than 64.
+set max_fanout 64
+# The staging buffers are clocked by their own copy of a leaf buffer, about 38 ps after the flops that write them
+# at FF, against a hold time of 50 ps. After routing, their write data lost up to 18 ps of hold against global
+# route (-6.2 ps at FF in the third pass, at two wd_in pins whose paths had no cell for the ECO to swap). Their
+# inputs have about 600 ps of setup slack, so hold repair gives them 20 ps more than the other endpoints.
+set memory_hold_margin 20  ;# ps, on top of hold_margin
+set memory_hold_masters {fakeram7_64x256}
 
 # CLOCK TREE
 set clock_layers M4-M7

@@ -102,4 +102,29 @@ proc read_flow_constraints {} {
     set_input_delay {*}$reference 0 $static
     set_false_path -from $static
   }
+  # A block may cap the fanout that repair_design leaves (setup.tcl, max_fanout). The limit is the flow's own:
+  # sign-off judges fanout against the SDC, which sets none.
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
+  # A block may ask for more hold margin at the data inputs of some memories (setup.tcl, memory_hold_margin and
+  # memory_hold_masters), as a minimum delay to those pins: OpenSTA then requires the library hold time, the
+  # capture clock's latency and the uncertainty plus this delay, so hold repair buffers those paths alone further.
+  # Setup and sign-off are not affected.
+  if {[info exists ::memory_hold_margin]} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] in $::memory_hold_masters} {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+          if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend pins $pin
+          }
+        }
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "memory_hold_masters matches no memory input"
+    }
+    set_min_delay $::memory_hold_margin -to $pins
+  }
 }

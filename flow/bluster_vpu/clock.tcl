@@ -27,8 +27,8 @@ foreach net [$design getNets] {
   lassign [$driver getAvgXY] found driver_x driver_y
   set local {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} {
+    set sink_master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$sink_master getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y

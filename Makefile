@@ -97,7 +97,7 @@ $(TOP)/6_1_grt.odb: $(TOP)/6_1_grt.hash
 	  BLOCK=bluster_vpu CORNER=$$corner MODE=$$mode $(OPENROAD) flow/lib/repair.tcl > $(@D)/6_1_repair_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/6_1_repair_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
 	done
-	@grep -E "^(slack|tns)|Total +[0-9]" $(@D)/6_1_grt.log $(@D)/6_1_repair_*.log
+	@grep -E "^(slack|tns|repair:)|Total +[0-9]" $(@D)/6_1_grt.log $(@D)/6_1_repair_*.log
 	BLOCK=bluster_vpu $(OPENROAD) flow/lib/pin_access.tcl > $(@D)/6_1_pin_access.log 2>&1 \
 	  || { tail -20 $(@D)/6_1_pin_access.log; rm -f $@; exit 1; }
 	@grep "^pin_access" $(@D)/6_1_pin_access.log

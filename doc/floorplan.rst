@@ -374,6 +374,11 @@ tree builder balances their registers against the ungated ones.
 - The tree builder puts a chain of delay buffers ahead of the control clock gate at the top, which clocks the
   ``clk_ctrl`` registers about 360 ps after the core registers at SS. The flow moves the gate up that chain to the
   net where its registers come nearest the mean arrival of ``clk``, and removes the buffers left without a load.
+- At the top, a register more than 30 um from its tree driver gets a ``BUFx4`` beside it, shared with the other
+  such registers of that net within 10 um. The tree builder leaves a register far from every cluster on an upper
+  net: in the third pass a reset flop in the S2 to S3 channel hung on a level-5 buffer 85 um away and had 74.4 ps
+  of slew at TT. In the fourth pass this took 19 registers on 5 buffers (that flop and DMA pack registers beside
+  the staging buffers).
 - The SDC is read again once the tree is built, so that port budgets count from the registers' mean arrival.
 
 Hold is repaired with a margin of 10 ps at SS and FF. Most slice hold buffers sit on ``wr_in``, which runs to the
@@ -383,6 +388,13 @@ costs about 45 ps at SS (``runs/slice_route.rst``). With both corners loaded in 
 session, ``clk_ctrl`` takes the slow corner's latency up to its gate at the fast corner too, and shows hold misses
 of several hundred ps that do not exist. The top therefore repairs at SS through global routing, then hold at FF
 in a session of its own, then setup at SS again without removing buffers.
+
+At the top, the staging buffers' inputs are repaired to 20 ps more hold than the other endpoints, as a minimum
+delay to those pins in the flow's constraints only. Their clock arrives about 38 ps after their writers' at FF,
+against a hold time of 50 ps, and in the third pass routing cost their write data up to 18 ps of hold against
+global route, where no cell was left for the ECO to swap. Their inputs have about 600 ps of setup slack. The top
+also caps fanout at 64 for ``repair_design`` (a flow limit, not in the SDC): an 84-load net left by timing
+repair had 103 ps of wire delay and 345 ps of slew after routing in the third pass.
 
 Routing
 -------
@@ -409,6 +421,10 @@ Global routing uses the levels' routing layers (M2 to M6 and M2 to M7) with the 
      - M2 to M7
      - 0.25
      - kit default
+
+The slices' unused pins (the far ends of the feedthroughs at S0, S1 and S3, 1,359 in all) get routing
+obstructions at the top, over each pin and 0.2 um beyond its ends, since in the third pass the router laid a via
+on the tip of one of them and kept that short to its last pass.
 
 After detailed routing, filler cells are placed, the design is extracted with the kit's OpenRCX rules, and the
 GDS is merged from the routed DEF, the kit's cell GDS and, at the top, the slice's own GDS. The kit ships no

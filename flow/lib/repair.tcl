@@ -20,7 +20,10 @@ set_dont_use [get_lib_cells $dont_use]
 estimate_parasitics -global_routing
 report_slack
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# The last pass repairs slew again ahead of setup. In the fourth pass the earlier passes had left three pins over
+# their limit at SS, up to 362 ps on a scan input's 180 um wire from its port buffer.
 if {$corner eq "SS" && $mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 }
 global_route -start_incremental
@@ -31,4 +34,5 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 estimate_parasitics -global_routing
 report_slack
+puts "repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 write_db $build_dir/6_1_grt.odb

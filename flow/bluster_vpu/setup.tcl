@@ -57,5 +57,10 @@ if {[info exists corners]} {
 }
 
 # ROUTING
+# The kit's list of cells not to use bars the HB delay cells with every *xp* cell. The hold passes after global
+# route may use them: in the fourth pass 2,318 BUFx2 hold buffers, 1,140 of them in the spine beside the staging
+# buffers' pins, left the router at 3,600 markers there after three passes. From the clock tree database at FF,
+# hold repair needed 3,590 BUFx2 or 1,748 HB4xp67.
+set hold_cells {HB*_ASAP7_75t_R}
 set route_adjustments {M2-M7 0.25}
 set block_gds {build/vpu_slice/6_final.gds}

@@ -13,6 +13,9 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 set_dont_use [get_lib_cells $dont_use]
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 
 # ONE CORNER AND MODE
 # Hold is repaired in each mode at each corner, and setup last at the slow corner in func without removing

@@ -396,6 +396,13 @@ global route, where no cell was left for the ECO to swap. Their inputs have abou
 also caps fanout at 64 for ``repair_design`` (a flow limit, not in the SDC): an 84-load net left by timing
 repair had 103 ps of wire delay and 345 ps of slew after routing in the third pass.
 
+The hold passes after global route at the top may use the kit's HB delay cells in the R flavour, which the
+platform's list of cells not to use bars together with every ``*xp*`` cell. At FF one ``HB4xp67`` stands for about
+two ``BUFx2``. Without them the fourth pass placed 2,318 hold buffers, 1,140 of them in the spine beside the
+staging buffers' pins, and detailed routing stalled there at 3,600 markers. The last pass, setup at SS, runs
+``repair_design`` again first, since the hold passes can leave a long wire behind a port buffer over its slew
+limit.
+
 Routing
 -------
 

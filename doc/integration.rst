@@ -9,8 +9,8 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bus plan*.
 
 The block is not signed off. The slice passed its sign-off in run ``slice_fourth_pass``. The top's whole sign-off
-run of ``top_third_pass`` failed on the items collected under Known misses and limitations, and the figures below
-name the run that produced them.
+run of ``top_fourth_pass`` left the two items collected under Known misses and limitations open, and the figures
+below name the run that produced them.
 
 Outline and notch
 -----------------
@@ -50,7 +50,7 @@ Pins
 
 Every signal pin is a single rectangle drawn inward from the outline, 0.024 um wide and 0.256 um long, on M4
 for pins on a vertical edge and M5 for pins on a horizontal edge. There are 639 signal pins and no pin on the
-north or east edges. The tables below are generated from the routed top of ``top_third_pass`` by
+north or east edges. The tables below are generated from the routed top of ``top_fourth_pass`` by
 ``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/6_final.odb OUTPUT=doc/pin_map_table.rst openroad -exit
 scripts/pin_map.tcl``). The last one gives the supply straps that the bumps land on.
 
@@ -105,7 +105,7 @@ Some outputs are constant by design and some inputs are never read. The inputs m
      - 32-bit registers
 
 These are the entries of the top's sign-off allow list, with which the structure check passed in
-``top_third_pass``.
+``top_fourth_pass``.
 
 Power and bumps
 ---------------
@@ -119,8 +119,8 @@ The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD a
 22 um apart and in the same rows. A pad
 stands only where it lies wholly on the die over a strap of its own rail, and none stands over the notch. The
 sources are written by ``scripts/bump_sources.tcl`` from the routed top into the ``[power]`` table of the top's
-sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, run ``top_third_pass``): points every
-3 um along each of the three straps of the rail under a pad.
+sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, runs ``top_third_pass`` and
+``top_fourth_pass``): points every 3 um along each of the three straps of the rail under a pad.
 
 .. list-table::
    :header-rows: 1
@@ -161,16 +161,16 @@ The 3% static drop of the specification is shared as 2.5% for the top and 0.5% i
      - Run
    * - Static drop, top
      - 2.27% (VDD, at S3's supply pins), 2.28% (VSS, at S2's), against 2.5%
-     - ``top_third_pass``
+     - ``top_fourth_pass``
    * - Static drop, slice
      - 0.25% (VDD), 0.18% (VSS), against 0.5%
      - ``slice_fourth_pass``
    * - Both levels
      - 2.53%, against 3%
-     - ``make measure-targets``, record *Own checks and hand-off on the third routed pass*
+     - ``make measure-targets``, record *Own checks and hand-off on the fourth routed pass*
    * - Power on the workload
-     - 220.2 mW for the engine at TT, 44.08 mW of it in each slice
-     - ``top_third_pass``, ``slice_fourth_pass``
+     - 220.3 mW for the engine at TT, 44.08 mW of it in each slice
+     - ``top_fourth_pass``, ``slice_fourth_pass``
 
 Clocks
 ------
@@ -215,9 +215,9 @@ is timed as a ``clk`` input with 550 ps of input delay.
 
 Port delays in the constraints count from the mean arrival of each clock at the block's registers, not from the
 ``clk`` pin. The Liberty view of the block carries the insertion delay. The flow moves the control clock gate so
-that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 30.8 ps of skew at
-the port registers in func at SS, against 50 ps, and 74.4 ps of clock slew at TT at one register
-(``slice_rst_q[3]_reg``, in the channel between S2 and S3), against 60 ps (``top_third_pass``).
+that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 33.7 ps of skew at
+the port registers in func at SS, against 50 ps, and 29.3 ps of clock slew at TT, against 60 ps
+(``top_fourth_pass``).
 
 In shift mode ``clk`` runs at 100 MHz. The clock gate is open while ``scan_en`` is 1, so the control registers
 shift on ``clk`` whatever ``ctrl_clk_en`` does, and no ``clk_ctrl`` is defined.
@@ -396,25 +396,17 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Figure
      - Limit
      - Run
-   * - Top routing and LVS
-     - 1 short on M6 at S0's east edge (79.89, 128.91 um): ``res_in[200]`` crosses the pin of S0's unused
-       feedthrough output ``ft_res_out[1]`` (2 router markers)
+   * - Top routing
+     - 1 spacing marker on M6 at S0's east edge (79.95, 124.11 um) between ``u_spine.g_wr_out[0].write[68]``
+       and the slice, no short or open
      - 0
-     - ``top_third_pass``
-   * - Top hold, FF
-     - -6.2 ps on 2 endpoints, ``u_dma.pack_low_q[59]_reg`` to the write data pins of staging buffer B
-     - 0
-     - ``top_third_pass``
-   * - Top clock slew at TT
-     - 74.4 ps at ``slice_rst_q[3]_reg/CLK``
-     - 60 ps
-     - ``top_third_pass``
+     - ``top_fourth_pass``
    * - Top slew
-     - 22 pins over their limit at SS (44 at FF), one net of 84 loads, worst 345 ps against 320 ps
-     - 0 pins
-     - ``top_third_pass``
+     - 1 pin over its limit at SS, ``u_cmd_queue.cp_data[17]_reg/D`` at 321.1 ps (from ``cmd_data[17]``)
+     - 320 ps
+     - ``top_fourth_pass``
 
-Setup at SS (+3.6 ps), hold at SS (+11.2 ps), the static drop, DRC on the deck's drawn windows, the port skew and
-flat timing at every crossing and port in both modes at SS and FF passed in ``top_third_pass`` and its own
-checks. The slice itself is signed off (SIGNOFF PASS in ``slice_fourth_pass``, setup +9.5 ps at SS, hold
-+7.8 ps at FF).
+Setup at SS (+5.9 ps), hold at SS (+18.8 ps) and FF (+2.0 ps), LVS, the clock slew (29.3 ps at TT), the port
+skew, the static drop, DRC on the deck's drawn windows and flat timing at every crossing and port in both modes
+at SS and FF passed in ``top_fourth_pass`` and its own checks. The slice itself is signed off (SIGNOFF PASS in
+``slice_fourth_pass``, setup +9.5 ps at SS, hold +7.8 ps at FF).

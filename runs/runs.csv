@@ -67,3 +67,10 @@ top_third_pass,bluster_vpu,global route (after hold passes and SS setup),22.0,,1
 top_third_pass,bluster_vpu,detailed route (50 passes),-27.3,-397.7,16.8,,2,
 top_third_pass,bluster_vpu,eco (flavour swaps; extracted),3.6,0.0,-6.2,,2,30489
 top_third_pass,bluster_vpu,signoff,3.6,,-6.2,,2,
+top_fourth_pass,bluster_vpu,place,21.3,0.0,,,,30237
+top_fourth_pass,bluster_vpu,clock tree,18.4,0.0,-13.4,,,
+top_fourth_pass,bluster_vpu,global route (after hold passes with HB cells and SS setup),8.4,0.0,10.3,0,,30392
+top_fourth_pass,bluster_vpu,detailed route (74 minutes),-6.3,,9.4,,1,
+top_fourth_pass,bluster_vpu,eco (flavour swaps; extracted),5.9,0.0,2.0,,1,30536
+top_fourth_pass,bluster_vpu,signoff,5.9,,2.0,,1,
+top_fourth_pass_bufx2,bluster_vpu,detailed route (BUFx2 hold buffers; stopped after 4 passes at 3600 markers),,,,,3600,

@@ -9,7 +9,7 @@ on the 500 MHz control clock.
 
 ![Routed top level](runs/bluster_vpu_final.png)
 
-The routed top level (`make pictures`, from the final database of the third pass): the four slices (dark
+The routed top level (`make pictures`, from the final database of the fourth pass): the four slices (dark
 blue), the staging buffers and the command queue macro (grey), the spine's cells (green), flops (blue) and
 buffers (yellow). The notch at the north-east corner is left for the scalar core, and the strip without cells
 east of the staging buffers is their pins' escape.
@@ -27,16 +27,16 @@ east of the staging buffers is their pins' escape.
 ## Targets
 
 Figures are from the runs named: the slice's fourth pass (`runs/slice_fourth_pass.rst`, flow of 3ff8872) and the
-top's third pass (`runs/top_third_pass.rst`, flow of 8c3bc6f), each judged by a whole `signoff run`, and the own
-checks on those databases (`runs/own_checks_third_pass.rst`). They were run as the steps of `make signoff`, each
+top's fourth pass (`runs/top_fourth_pass.rst`, flow of d503f5c), each judged by a whole `signoff run`, and the own
+checks on those databases (`runs/own_checks_fourth_pass.rst`). They were run as the steps of `make signoff`, each
 by hand and some side by side, not as one `make signoff` from a clean checkout. Layout figures rest on
 typical-only SRAM views, so they are estimates. The design is not signed off: the slice is (SIGNOFF PASS), the
-top is not (SIGNOFF FAIL), and its open items stand in `signoff/pending`.
+top is not, and its two open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.5 ps; top +3.6 ps | sign-off, both passes |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.8 ps; top -6.2 ps at FF (2 endpoints, flop to staging buffer write data), met at SS | same |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.5 ps; top +5.9 ps | sign-off, both passes |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.8 ps; top +2.0 ps at FF and +18.8 ps at SS | same |
 | ALU issue to scratchpad write | <= 12 cycles | 11, on the RTL and on the final netlists | bench `test=workload`; `make latency` on both final netlists |
 | MUL and DOT issue to write | <= 14 cycles | 13, on the RTL and on the final netlists (int8 and int16) | same |
 | Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both passes |
@@ -44,16 +44,17 @@ top is not (SIGNOFF FAIL), and its open items stand in `signoff/pending`.
 | `MUL_LANES` | 4 to 8 | 8 | same |
 | Slice utilization | 52% at RTL freeze | 51.2% at synthesis, 56% routed; die 5,715.4 um2 (goal at most 5,716) | `make measure-targets`; sign-off `goals` |
 | Channels between slices | <= 12 um | 10.044 (S2 to S3), 10.8 (S1 to S2) | `make measure-targets` on the routed top |
-| SLVT share of cells | <= 28% | slice 0.2% (36 cells), top 7.9%, all levels 2.9% | same |
+| SLVT share of cells | <= 28% | slice 0.2% (36 cells), top 8.2%, all levels 3.0% | same |
 | Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 2.27% (VDD, at S3's pins), 2.28% (VSS, at S2's) | sign-off `ir`, both passes |
-| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.4 ps and 39.6 ps; top 74.4 ps (one pin) and 30.8 ps (clk, SS); 18.4 ps on `clk_ctrl` against 100 | sign-off `clocks`, both passes |
-| Routing and layout, top | 0 | router 2 markers (one short), LVS 1 short, DRC 0 judged markers on the deck's 111 drawn windows of 551 | sign-off `routing`, `lvs`, `drc` |
+| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.4 ps and 39.6 ps; top 29.3 ps and 33.7 ps (clk, SS); 1.8 ps on `clk_ctrl` against 100 | sign-off `clocks`, both passes |
+| Data slew and load, every corner | Liberty limits (320 ps) | slice met; top 1 pin at SS, 321.1 ps (`cmd_data[17]` to the command queue), met at TT and FF | sign-off `electrical`, both passes |
+| Routing and layout, top | 0 | router 1 marker (M6 spacing at S0's edge), no short or open, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551 | sign-off `routing`, `lvs`, `drc` |
 | Cells, slice | planned 22,000 (ceiling 44,000) | 13,662 at synthesis, 15,305 placed | sign-off `size` |
 | Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 4,502 flops in six scan chains | sign-off `size` |
 | Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage |
 | Scan | every chain shifts, <= 1,000 flops a chain | 22 chains shift through the final netlists | `make scan-shift` |
 | Four-state reset | no control output unknown | 15 of 15 known in RTL and final netlists | `make reset-xcheck reset-xcheck-netlist` |
-| Flat timing, every crossing and port | slack >= 0 in func and shift at SS and FF | met in all four; worst hold +3.6 ps (command and response ports, func FF) | `make flat-timing` |
+| Flat timing, every crossing and port | slack >= 0 in func and shift at SS and FF | met in all four; worst hold +5.2 ps (scan ports, func FF), worst setup +8.2 ps (AXI4 ports, func SS) | `make flat-timing` |
 
 ## Status
 
@@ -64,34 +65,32 @@ utilization. The top's own logic came out at about 29,500 cells against 17,000, 
 registers of the spine and the three 256-bit rotators. All levels together hold about 93,600 placed cells and
 19 macros against the plan's 105,000.
 
-Closed in this pass (`runs/top_third_pass.rst`): the top's static drop, 10.6% before, is 2.28% at most, with no
-rows left between the staging buffers and the M8 and M9 pairs every 6.25 um; setup at SS is met (+3.6 ps); the
-112 M4.S.2 markers at the banks' pin covers and the M9.L.1 marker at the west edge are gone at their causes;
-`scan_mode` is buffered (678 ps of slew before); flat timing meets every crossing and port in both modes at both
-corners, now that it counts port delays from the register the top's own SDC picks. The top's run gave
-`SIGNOFF FAIL bluster_vpu (not signed off): 23 passed; failed: routing, ir, drc, lvs; open: slack, clocks,
-electrical`: its `drc` and `ir` items all passed, and each check failed only on its second-pass row in
-`signoff/pending` ("nothing fails under the pending row ...: remove the row"), which is now removed.
-Both levels' drop together is 2.53% against 3% (`make measure-targets`).
+Closed in this pass (`runs/top_fourth_pass.rst`): the M6 short at S0's unused feedthrough pin (routing
+obstructions over the slices' 1,359 unused pins), hold at FF at the staging buffers' write data (20 ps more hold
+target at their inputs in the flow, +2.0 ps at FF now), the 74.4 ps clock slew at a reset flop in the S2 to S3
+channel (a buffer beside each register far from its tree driver, 29.3 ps now) and the 84-load net that broke
+slew and cost routed setup (a flow fanout limit of 64). The hold passes use the kit's HB delay cells, which
+halved the hold buffers in the staging buffers' escape field, where a first build of this pass stalled in
+detailed routing. Setup is +5.9 ps at SS, and routing lost 14.7 ps against global route (49 ps before). The
+top's run gave `SIGNOFF FAIL bluster_vpu (not signed off): 24 passed; failed: lvs, slack, clocks, record; open:
+routing, electrical`, where lvs, slack and clocks failed only on their third-pass rows in `signoff/pending`,
+now removed, and record only on the wire length, now recorded again.
 
-Open, in `signoff/pending`, in the order they will be worked:
+Open, in `signoff/pending`:
 
-- Routing and LVS: the router stopped after 50 passes with one short on M6 at S0's east edge, where
-  `res_in[200]` crosses the pin of S0's unused feedthrough output `ft_res_out[1]`. An incremental reroute of that
-  net alone left the same short after ten passes. The next pass should reroute the pin's neighbours with it, or
-  keep the top's wires off the unused feedthrough pins of S0 and S1.
-- Hold at FF: -6.2 ps on 2 endpoints, flop to write data pins of staging buffer B, a path with no cell for the
-  ECO's flavour swaps; the global route's hold repair had met them with its 10 ps margin.
-- Slew: 22 pins at SS (44 at FF) on one net, a BUFx24 placed by timing repair that drives 84 loads, up to 345 ps
-  against 320. Routing added more load than the global route's 10% margin allowed for.
-- Clock slew at TT: 74.4 ps on `slice_rst_q[3]_reg/CLK`, a reset flop in the channel between S2 and S3 that the
-  tree builder hangs on a level-5 buffer in the spine, 85 um away. It is no effect of the ECO, as the second pass
-  had assumed.
-- Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
-  edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard
-  check or the free DMA order excludes), slice 22 and 96 (the EX2 clock gate always open, power only), slice
-  106 (the result register not clocked during reset, reloaded before any use) and slice 92 (the DOT last flag
-  stuck, masked by the issue order).
+- Routing: one M6 spacing marker at S0's east edge between `u_spine.g_wr_out[0].write[68]` and the slice, which
+  the router moved along that edge from its 6th pass to its last. There each `wr_in` pin on M4 has the M6 pin
+  of a tied `ft_wr_in` input right above it.
+- Slew: one pin at SS, `u_cmd_queue.cp_data[17]_reg/D` at 321.1 ps against 320, on the 144 um wire from
+  `cmd_data[17]`'s port buffer at the notch to the command queue. No flavour swap can mend it.
+
+Both need new wires, so they are left for an ECO stage with incremental routing or the next pass.
+
+Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
+edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check
+or the free DMA order excludes), slice 22 and 96 (the EX2 clock gate always open, power only), slice 106 (the
+result register not clocked during reset, reloaded before any use) and slice 92 (the DOT last flag stuck, masked
+by the issue order).
 
 Hand-off: `make latency`, `make bus-plan`, `make handoff` and `make pin-map` run on the final databases, and
 `make signoff` runs them after the own checks. Release 1.0 is not declared, since the top is not signed off.

@@ -110,6 +110,17 @@ build/%/6_2_route.odb: build/%/6_2_route.hash
 	BLOCK=$* $(OPENROAD) flow/lib/route.tcl > $(@D)/6_2_route.log 2>&1 || (tail -20 $(@D)/6_2_route.log; exit 1)
 	@grep -E "Total number of violations|DRT-0198" $(@D)/6_2_route.log | tail -1
 
+# At the top, markers that the router leaves are routed again with their pins' neighbours in an incremental route.
+# It runs on 4 threads, the count at which it cleared the fourth pass's last marker.
+$(TOP)/6_2_route.hash: flow/lib/route_fix.tcl
+
+$(TOP)/6_2_route.odb: $(TOP)/6_2_route.hash
+	BLOCK=bluster_vpu $(OPENROAD) flow/lib/route.tcl > $(@D)/6_2_route.log 2>&1 || (tail -20 $(@D)/6_2_route.log; exit 1)
+	@grep -E "Total number of violations|DRT-0198" $(@D)/6_2_route.log | tail -1
+	BLOCK=bluster_vpu FLOW_THREADS=4 $(OPENROAD) flow/lib/route_fix.tcl > $(@D)/6_2_route_fix.log 2>&1 \
+	  || { tail -20 $(@D)/6_2_route_fix.log; rm -f $@; exit 1; }
+	@grep "^route_fix" $(@D)/6_2_route_fix.log
+
 # ECO
 # Threshold swaps alone, which move no wire, on the routed database: setup and slew at SS, then hold in each mode
 # at each corner, then a last report at both corners. Each pass is a session of its own.

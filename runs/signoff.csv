@@ -9,13 +9,13 @@ bluster_vpu,die_area_um2,53640.6
 bluster_vpu,dot_rate_margin,0
 bluster_vpu,excepted_endpoints,0
 bluster_vpu,exceptions,3
-bluster_vpu,hold_slack_ns,-0.006248
+bluster_vpu,hold_slack_ns,0.00195
 bluster_vpu,period_ns,1
-bluster_vpu,power_mw,220.156
-bluster_vpu,setup_slack_ns,0.003597
+bluster_vpu,power_mw,220.331
+bluster_vpu,setup_slack_ns,0.005923
 bluster_vpu,synth_cells,29492
 bluster_vpu,timed_endpoints,26434
-bluster_vpu,wire_length_um,361097
+bluster_vpu,wire_length_um,370758
 vpu_slice,bench_cycles,3912
 vpu_slice,bench_dot_macs_per_cycle,32
 vpu_slice,bench_mul_lanes,8

@@ -9,7 +9,7 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bus plan*.
 
 The block is not signed off. The slice passed its sign-off in run ``slice_fourth_pass``. The top's whole sign-off
-run of ``top_fourth_pass`` left the two items collected under Known misses and limitations open, and the figures
+run of ``top_fourth_pass`` left the item collected under Known misses and limitations open, and the figures
 below name the run that produced them.
 
 Outline and notch
@@ -396,17 +396,12 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Figure
      - Limit
      - Run
-   * - Top routing
-     - 1 spacing marker on M6 at S0's east edge (79.95, 124.11 um) between ``u_spine.g_wr_out[0].write[68]``
-       and the slice, no short or open
-     - 0
-     - ``top_fourth_pass``
    * - Top slew
      - 1 pin over its limit at SS, ``u_cmd_queue.cp_data[17]_reg/D`` at 321.1 ps (from ``cmd_data[17]``)
      - 320 ps
      - ``top_fourth_pass``
 
-Setup at SS (+5.9 ps), hold at SS (+18.8 ps) and FF (+2.0 ps), LVS, the clock slew (29.3 ps at TT), the port
+Setup at SS (+6.0 ps), hold at SS and FF, routing with no marker, LVS, the clock slew (29.3 ps at TT), the port
 skew, the static drop, DRC on the deck's drawn windows and flat timing at every crossing and port in both modes
 at SS and FF passed in ``top_fourth_pass`` and its own checks. The slice itself is signed off (SIGNOFF PASS in
 ``slice_fourth_pass``, setup +9.5 ps at SS, hold +7.8 ps at FF).

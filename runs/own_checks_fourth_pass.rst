@@ -4,7 +4,9 @@ Own checks and hand-off on the fourth routed pass
 ``make own-checks``, ``make latency bus-plan`` and ``make handoff pin-map`` were run on the final databases of
 ``slice_fourth_pass.rst`` and ``top_fourth_pass.rst``, side by side with the top's ``signoff run``. The first
 ``measure-targets`` stopped with ``measure_targets: build/signoff/bluster_vpu/report.json is missing``, since the
-sign-off run empties its folder when it starts, and was run again after it.
+sign-off run empties its folder when it starts, and was run again after it. After the route fix stage, scan
+shift, four-state reset, flat timing, latency, bus plan, hand-off and pin map were run again on the new final
+database, and the table gives those runs. Flat timing moved by 0.3 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +18,9 @@ sign-off run empties its folder when it starts, and was run again after it.
    * - four-state reset
      - pass: 15 control outputs known in each of 200 cycles after reset, on the RTL and on both final netlists
    * - flat timing, func and shift at SS and FF
-     - met at every crossing and port group. Worst hold: scan ports +5.2 ps (func, FF), S1 to the spine +13.6 ps
-       (FF) and +25.4 ps (SS), command and response ports +16.8 ps (FF). Worst setup: AXI4 ports +8.2 ps,
-       command and response ports +45.2 ps and scan ports +50.6 ps (func, SS)
+     - met at every crossing and port group. Worst hold: scan ports +5.2 ps (func, FF), S1 to the spine +13.7 ps
+       (FF) and +25.5 ps (SS), command and response ports +16.9 ps (FF). Worst setup: AXI4 ports +8.2 ps,
+       command and response ports +45.1 ps and scan ports +50.9 ps (func, SS)
    * - measure-targets
      - pass: ``measure_targets: vpu_slice meets its targets`` (SLVT 0.2%, utilization 51.2% at synthesis and 55.9%
        routed) and ``measure_targets: bluster_vpu meets its targets`` (SLVT 8.2% at the top and 3.0% over all

@@ -78,6 +78,11 @@ Run
      - +9.4 (SS), +2.0 (FF)
      - 1
      - 30,536
+   * - route fix stage (39 nets, 4 threads), then ECO (18 setup swaps) and final report
+     - +6.0
+     - +9.4 (SS), +2.2 (FF)
+     - 0
+     - 30,536
 
 Routing lost 14.7 ps of setup against global route (49 ps in the third pass). The router went from 13,405
 markers after its first pass to 1,817, 1,238, 61, 2 and 1, and kept one marker from its 6th pass to its last::
@@ -147,13 +152,43 @@ The slack, lvs and clocks rows of ``signoff/pending`` are removed. The routing a
 run's markers and causes. The record was renewed with
 ``signoff run signoff/bluster_vpu.toml --only power,slack,routing --record``.
 
+Route fix
+---------
+
+The marker's net and the 38 nets with a pin within 1.5 um of it (S0's ``wr_in`` nets and the tie nets of its
+``ft_wr_in`` pins) lost their wires and were routed again incrementally on the routed database
+(``flow/lib/route_fix.tcl``), first in a scratch copy on 4 threads: 166, 50 and then 0 markers, in 64 minutes.
+The script became the top's route fix stage, after ``route.tcl`` in the same make step and pinned to 4 threads
+(commit 3475895). The scratch copy's database, made by the same script from the same database and report on the
+same thread count, was put in place as that stage's output instead of being built a second time, and make ran
+the ECO and the final stage on it: 18 setup swaps, setup +6.0 ps at SS, hold +9.4 ps at SS and +2.2 ps at FF,
+and the same slew pin at 321.1 ps.
+
+A second whole run, ``signoff run signoff/bluster_vpu.toml -j 6 --out build/signoff/bluster_vpu``, judged it
+with the routing row still in ``signoff/pending``::
+
+    OPEN  electrical   11 of 13 items passed, 392 s
+    PASS  slack        36 of 36 items passed, 394 s
+    PASS  lvs          7 of 7 items passed, 721 s
+    FAIL  routing      6 of 7 items passed, 791 s
+            fail pending/*: nothing fails under the pending row bluster_vpu:routing: remove the row
+    PASS  clocks       13 of 13 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 2968 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL bluster_vpu (not signed off): 28 passed; failed: routing; open: electrical; not applicable:
+    frozen, antenna, rebuilt, faults
+
+Its figures: setup +6.0 ps (func, SS), hold +18.8 ps (SS) and +2.2 ps (FF), 0 router markers, no short or open,
+clock slew 29.3 ps at TT, port skew 33.7 ps (clk, SS), drop 2.27% (VDD) and 2.28% (VSS), 220.3 mW, wire
+370,763 um (within the record of the first run), and no judged DRC marker on the deck's 111 drawn windows.
+
+The routing row is removed, so ``signoff/pending`` holds the slew pin alone.
+
 Not done
 --------
 
-- The last router marker and the slew pin need new wires, so the ECO's flavour swaps cannot mend them. A scratch
-  copy ran the incremental reroute of the marker's net and its 38 neighbours within 1.5 um (S0's ``wr_in`` nets
-  and the tie nets of its ``ft_wr_in`` pins), 4 threads. Its first two passes left 166 and 50 markers. It
-  writes no database for the flow, and its result is not used here.
+- The slew pin needs a buffer on its wire, so the ECO's flavour swaps cannot mend it. The route fix stage could
+  take a ``repair_design`` ahead of its incremental route, which has not been tried.
 - No ``make signoff`` ran from a clean checkout to the end. A clean clone of 4677f0b ran ``make signoff`` through
   the slice and was stopped in the top's detailed route, since its repair passes predate the HB cells. Its slice
   came out identical to the signed-off one: ``1_synth.v``, ``6_final.v``, ``6_final.def``, the LEF and the three

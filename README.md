@@ -27,16 +27,16 @@ east of the staging buffers is their pins' escape.
 ## Targets
 
 Figures are from the runs named: the slice's fourth pass (`runs/slice_fourth_pass.rst`, flow of 3ff8872) and the
-top's fourth pass (`runs/top_fourth_pass.rst`, flow of d503f5c), each judged by a whole `signoff run`, and the own
+top's fourth pass (`runs/top_fourth_pass.rst`, flow of d503f5c and its route fix stage of 3475895), each judged by a whole `signoff run`, and the own
 checks on those databases (`runs/own_checks_fourth_pass.rst`). They were run as the steps of `make signoff`, each
 by hand and some side by side, not as one `make signoff` from a clean checkout. Layout figures rest on
 typical-only SRAM views, so they are estimates. The design is not signed off: the slice is (SIGNOFF PASS), the
-top is not, and its two open items stand in `signoff/pending`.
+top is not, and its one open item stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.5 ps; top +5.9 ps | sign-off, both passes |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.8 ps; top +2.0 ps at FF and +18.8 ps at SS | same |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.5 ps; top +6.0 ps | sign-off, both passes |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.8 ps; top +2.2 ps at FF and +18.8 ps at SS | same |
 | ALU issue to scratchpad write | <= 12 cycles | 11, on the RTL and on the final netlists | bench `test=workload`; `make latency` on both final netlists |
 | MUL and DOT issue to write | <= 14 cycles | 13, on the RTL and on the final netlists (int8 and int16) | same |
 | Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both passes |
@@ -48,7 +48,7 @@ top is not, and its two open items stand in `signoff/pending`.
 | Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 2.27% (VDD, at S3's pins), 2.28% (VSS, at S2's) | sign-off `ir`, both passes |
 | Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.4 ps and 39.6 ps; top 29.3 ps and 33.7 ps (clk, SS); 1.8 ps on `clk_ctrl` against 100 | sign-off `clocks`, both passes |
 | Data slew and load, every corner | Liberty limits (320 ps) | slice met; top 1 pin at SS, 321.1 ps (`cmd_data[17]` to the command queue), met at TT and FF | sign-off `electrical`, both passes |
-| Routing and layout, top | 0 | router 1 marker (M6 spacing at S0's edge), no short or open, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551 | sign-off `routing`, `lvs`, `drc` |
+| Routing and layout, top | 0 | router 0 markers after the route fix stage, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551 | sign-off `routing`, `lvs`, `drc` |
 | Cells, slice | planned 22,000 (ceiling 44,000) | 13,662 at synthesis, 15,305 placed | sign-off `size` |
 | Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 4,502 flops in six scan chains | sign-off `size` |
 | Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage |
@@ -71,20 +71,18 @@ target at their inputs in the flow, +2.0 ps at FF now), the 74.4 ps clock slew a
 channel (a buffer beside each register far from its tree driver, 29.3 ps now) and the 84-load net that broke
 slew and cost routed setup (a flow fanout limit of 64). The hold passes use the kit's HB delay cells, which
 halved the hold buffers in the staging buffers' escape field, where a first build of this pass stalled in
-detailed routing. Setup is +5.9 ps at SS, and routing lost 14.7 ps against global route (49 ps before). The
-top's run gave `SIGNOFF FAIL bluster_vpu (not signed off): 24 passed; failed: lvs, slack, clocks, record; open:
-routing, electrical`, where lvs, slack and clocks failed only on their third-pass rows in `signoff/pending`,
-now removed, and record only on the wire length, now recorded again.
+detailed routing. Routing lost 14.7 ps of setup against global route (49 ps before). The router's last marker,
+an M6 spacing at S0's edge, was cleared by a new route fix stage that routes the marker's nets and their pins'
+neighbours again. The top's first run gave `SIGNOFF FAIL bluster_vpu (not signed off): 24 passed; failed: lvs,
+slack, clocks, record; open: routing, electrical`, where lvs, slack and clocks failed only on their third-pass
+rows in `signoff/pending` and record only on the wire length, now recorded again. The second run, after the
+route fix, gave `SIGNOFF FAIL bluster_vpu (not signed off): 28 passed; failed: routing; open: electrical`, where
+routing failed only on its row in `signoff/pending`, now removed, so the top stands at one open item.
 
-Open, in `signoff/pending`:
-
-- Routing: one M6 spacing marker at S0's east edge between `u_spine.g_wr_out[0].write[68]` and the slice, which
-  the router moved along that edge from its 6th pass to its last. There each `wr_in` pin on M4 has the M6 pin
-  of a tied `ft_wr_in` input right above it.
-- Slew: one pin at SS, `u_cmd_queue.cp_data[17]_reg/D` at 321.1 ps against 320, on the 144 um wire from
-  `cmd_data[17]`'s port buffer at the notch to the command queue. No flavour swap can mend it.
-
-Both need new wires, so they are left for an ECO stage with incremental routing or the next pass.
+Open, in `signoff/pending`: one pin over its slew limit at SS, `u_cmd_queue.cp_data[17]_reg/D` at 321.1 ps
+against 320, on the 144 um wire from `cmd_data[17]`'s port buffer at the notch to the command queue. No flavour
+swap can mend it, so it is left for a `repair_design` ahead of the route fix stage's incremental route, or the
+next pass.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check

@@ -128,11 +128,28 @@ build/%/6_3_eco.hash: build/%/6_2_route.odb flow/lib/eco.tcl flow/lib/extract.tc
 		constraints/%.func.sdc constraints/%.shift.sdc FORCE
 	@flow/lib/stamp.sh $@ "DETAILED ROUTE" $(filter-out FORCE,$^)
 
+ECO_PASSES := setup:func:SS hold:func:FF hold:shift:FF hold:func:SS hold:shift:SS check:func:SS check:func:FF
+
 build/%/6_3_eco.odb: build/%/6_3_eco.hash
-	for pass in setup:func:SS hold:func:FF hold:shift:FF hold:func:SS hold:shift:SS check:func:SS check:func:FF; do \
+	for pass in $(ECO_PASSES); do \
 	  set -- $$(echo $$pass | tr : ' '); \
 	  BLOCK=$* PASS=$$1 MODE=$$2 CORNER=$$3 $(OPENROAD) flow/lib/eco.tcl > $(@D)/6_3_eco_$$1_$$2_$$3.log 2>&1 \
 	    || { tail -20 $(@D)/6_3_eco_$$1_$$2_$$3.log; rm -f $@; exit 1; }; \
+	done
+	@grep -h "^eco:" $(@D)/6_3_eco_*.log | grep -v " -> "
+
+# At the top, every input pin within 10 ps of its slew limit first gets a buffer, and the split nets an incremental
+# route on 4 threads, the count of the route fix stage.
+$(TOP)/6_3_eco.hash: flow/lib/eco_buffer.tcl
+
+$(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.hash
+	BLOCK=bluster_vpu FLOW_THREADS=4 $(OPENROAD) flow/lib/eco_buffer.tcl > $(@D)/6_3_buffer.log 2>&1 \
+	  || { tail -20 $(@D)/6_3_buffer.log; rm -f $@; exit 1; }
+	@grep "^eco_buffer: .*\(nets\|markers\)" $(@D)/6_3_buffer.log
+	for pass in $(ECO_PASSES); do \
+	  set -- $$(echo $$pass | tr : ' '); \
+	  BLOCK=bluster_vpu ECO_ROUTED=6_3_buffer PASS=$$1 MODE=$$2 CORNER=$$3 $(OPENROAD) flow/lib/eco.tcl \
+	    > $(@D)/6_3_eco_$$1_$$2_$$3.log 2>&1 || { tail -20 $(@D)/6_3_eco_$$1_$$2_$$3.log; rm -f $@; exit 1; }; \
 	done
 	@grep -h "^eco:" $(@D)/6_3_eco_*.log | grep -v " -> "
 

@@ -2,9 +2,12 @@ source flow/lib/open.tcl
 # Each pass is a session of its own at one corner in one mode. The setup pass at SS reads the routed database and
 # extracts it, and every later pass reads the ECO database with that extraction, which stays valid because a
 # flavour swap moves no wire. Hold passes follow in both modes at both corners, and a last pass checks setup.
+# ECO_ROUTED names the routed database where it is not the detailed route's own (at the top, the one with the
+# slew buffers).
 set pass $::env(PASS)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set source [expr {$pass eq "setup" ? "6_2_route" : "6_3_eco"}]
+set routed [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "6_2_route"}]
+set source [expr {$pass eq "setup" ? $routed : "6_3_eco"}]
 read_db $build_dir/$source.odb
 set ::clock_tree_built 1
 read_constraints constraints/$block.$mode.sdc
@@ -18,7 +21,7 @@ set design [ord::get_db_block]
 if {$pass eq "setup"} {
   exec env ECO_SOURCE=$source openroad -no_init -no_splash -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
 }
-read_spef $build_dir/6_2_route.spef
+read_spef $build_dir/$routed.spef
 report_slack
 puts "eco: $pass in $mode at $corner from $source, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 

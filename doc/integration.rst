@@ -8,9 +8,9 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bluster-VPU interface*, and the crossings between the slices and the spine inside the block are described in
 *Bus plan*.
 
-The block is not signed off. The slice passed its sign-off in run ``slice_fourth_pass``. The top's whole sign-off
-run of ``top_fourth_pass`` left the item collected under Known misses and limitations open, and the figures
-below name the run that produced them.
+Both levels are signed off: the slice in run ``slice_fourth_pass`` and the top in ``top_slew_eco``, the fourth
+pass with the slew buffer stage, each by a whole sign-off run. The figures below name the run that produced them.
+Release 1.0 is not declared yet.
 
 Outline and notch
 -----------------
@@ -50,7 +50,7 @@ Pins
 
 Every signal pin is a single rectangle drawn inward from the outline, 0.024 um wide and 0.256 um long, on M4
 for pins on a vertical edge and M5 for pins on a horizontal edge. There are 639 signal pins and no pin on the
-north or east edges. The tables below are generated from the routed top of ``top_fourth_pass`` by
+north or east edges. The tables below are generated from the routed top of ``top_slew_eco`` by
 ``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/6_final.odb OUTPUT=doc/pin_map_table.rst openroad -exit
 scripts/pin_map.tcl``). The last one gives the supply straps that the bumps land on.
 
@@ -105,7 +105,7 @@ Some outputs are constant by design and some inputs are never read. The inputs m
      - 32-bit registers
 
 These are the entries of the top's sign-off allow list, with which the structure check passed in
-``top_fourth_pass``.
+``top_slew_eco``.
 
 Power and bumps
 ---------------
@@ -119,8 +119,9 @@ The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD a
 22 um apart and in the same rows. A pad
 stands only where it lies wholly on the die over a strap of its own rail, and none stands over the notch. The
 sources are written by ``scripts/bump_sources.tcl`` from the routed top into the ``[power]`` table of the top's
-sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, runs ``top_third_pass`` and
-``top_fourth_pass``): points every 3 um along each of the three straps of the rail under a pad.
+sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, runs ``top_third_pass``,
+``top_fourth_pass`` and ``top_slew_eco``): points every 3 um along each of the three straps of the rail under a
+pad.
 
 .. list-table::
    :header-rows: 1
@@ -161,16 +162,16 @@ The 3% static drop of the specification is shared as 2.5% for the top and 0.5% i
      - Run
    * - Static drop, top
      - 2.27% (VDD, at S3's supply pins), 2.28% (VSS, at S2's), against 2.5%
-     - ``top_fourth_pass``
+     - ``top_slew_eco``
    * - Static drop, slice
      - 0.25% (VDD), 0.18% (VSS), against 0.5%
      - ``slice_fourth_pass``
    * - Both levels
      - 2.53%, against 3%
-     - ``make measure-targets``, record *Own checks and hand-off on the fourth routed pass*
+     - ``make measure-targets`` in ``top_slew_eco``
    * - Power on the workload
      - 220.3 mW for the engine at TT, 44.08 mW of it in each slice
-     - ``top_fourth_pass``, ``slice_fourth_pass``
+     - ``top_slew_eco``, ``slice_fourth_pass``
 
 Clocks
 ------
@@ -215,9 +216,9 @@ is timed as a ``clk`` input with 550 ps of input delay.
 
 Port delays in the constraints count from the mean arrival of each clock at the block's registers, not from the
 ``clk`` pin. The Liberty view of the block carries the insertion delay. The flow moves the control clock gate so
-that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 33.7 ps of skew at
+that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 33.8 ps of skew at
 the port registers in func at SS, against 50 ps, and 29.3 ps of clock slew at TT, against 60 ps
-(``top_fourth_pass``).
+(``top_slew_eco``).
 
 In shift mode ``clk`` runs at 100 MHz. The clock gate is open while ``scan_en`` is 1, so the control registers
 shift on ``clk`` whatever ``ctrl_clk_en`` does, and no ``clk_ctrl`` is defined.
@@ -396,12 +397,24 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Figure
      - Limit
      - Run
-   * - Top slew
-     - 1 pin over its limit at SS, ``u_cmd_queue.cp_data[17]_reg/D`` at 321.1 ps (from ``cmd_data[17]``)
+   * - DRC sample
+     - the deck ran on 111 of the top's 551 windows, no judged marker
+     - 0 markers
+     - ``top_slew_eco``
+   * - Top hold at FF
+     - +2.0 ps, the smallest margin of either level
+     - 0 ps
+     - ``top_slew_eco``
+   * - Top slew at SS
+     - worst 313.0 ps (``_26855_/Y``)
      - 320 ps
-     - ``top_fourth_pass``
+     - ``top_slew_eco``
+   * - Surviving mutants
+     - top 1 of 30, slice 4, each with no port stimulus that can show it (README)
+     - every mutant caught
+     - sign-off ``mutants``
 
-Setup at SS (+6.0 ps), hold at SS and FF, routing with no marker, LVS, the clock slew (29.3 ps at TT), the port
-skew, the static drop, DRC on the deck's drawn windows and flat timing at every crossing and port in both modes
-at SS and FF passed in ``top_fourth_pass`` and its own checks. The slice itself is signed off (SIGNOFF PASS in
-``slice_fourth_pass``, setup +9.5 ps at SS, hold +7.8 ps at FF).
+No sign-off item is open. Both levels are signed off by whole runs: the top in ``top_slew_eco`` (SIGNOFF PASS,
+setup +6.6 ps at SS, hold +18.8 ps at SS and +2.0 ps at FF), the slice in ``slice_fourth_pass`` (SIGNOFF PASS,
+setup +9.5 ps at SS, hold +7.8 ps at FF). Flat timing met at every crossing and port in both modes at SS and FF
+in the own checks of ``top_slew_eco``.

@@ -76,3 +76,6 @@ top_fourth_pass,bluster_vpu,signoff,5.9,,2.0,,1,
 top_fourth_pass_bufx2,bluster_vpu,detailed route (BUFx2 hold buffers; stopped after 4 passes at 3600 markers),,,,,3600,
 top_fourth_pass_fix,bluster_vpu,route fix (39 nets; 4 threads),-6.3,,9.4,,0,
 top_fourth_pass_fix,bluster_vpu,eco (flavour swaps; extracted),6.0,0.0,2.2,,0,30536
+top_slew_eco,bluster_vpu,slew buffers (16 nets; incremental route on 4 threads; extracted before the swaps),-6.2,-6.3,9.5,,0,
+top_slew_eco,bluster_vpu,eco (11 flavour swaps; extracted),6.6,0.0,2.0,,0,30538
+top_slew_eco,bluster_vpu,signoff,6.6,,2.0,,0,

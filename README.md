@@ -9,8 +9,8 @@ on the 500 MHz control clock.
 
 ![Routed top level](runs/bluster_vpu_final.png)
 
-The routed top level (`make pictures`, from the final database of the fourth pass): the four slices (dark
-blue), the staging buffers and the command queue macro (grey), the spine's cells (green), flops (blue) and
+The routed top level (`make pictures`, from the final database of `runs/top_slew_eco.rst`): the four slices
+(dark blue), the staging buffers and the command queue macro (grey), the spine's cells (green), flops (blue) and
 buffers (yellow). The notch at the north-east corner is left for the scalar core, and the strip without cells
 east of the staging buffers is their pins' escape.
 
@@ -27,34 +27,34 @@ east of the staging buffers is their pins' escape.
 ## Targets
 
 Figures are from the runs named: the slice's fourth pass (`runs/slice_fourth_pass.rst`, flow of 3ff8872) and the
-top's fourth pass (`runs/top_fourth_pass.rst`, flow of d503f5c and its route fix stage of 3475895), each judged by a whole `signoff run`, and the own
-checks on those databases (`runs/own_checks_fourth_pass.rst`). They were run as the steps of `make signoff`, each
-by hand and some side by side, not as one `make signoff` from a clean checkout. Layout figures rest on
-typical-only SRAM views, so they are estimates. The design is not signed off: the slice is (SIGNOFF PASS), the
-top is not, and its one open item stands in `signoff/pending`.
+top's fourth pass with the slew buffer stage of 6a085ab (`runs/top_slew_eco.rst`, on the routed database of
+`runs/top_fourth_pass.rst`), each judged by a whole `signoff run`, and the own checks on those databases
+(`runs/top_slew_eco.rst`). Both levels are signed off: `SIGNOFF PASS vpu_slice: 29 passed` and `SIGNOFF PASS
+bluster_vpu: 30 passed`. The runs were the steps of `make signoff`, each by hand, not one `make signoff` from a
+clean checkout. Layout figures rest on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.5 ps; top +6.0 ps | sign-off, both passes |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.8 ps; top +2.2 ps at FF and +18.8 ps at SS | same |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.5 ps; top +6.6 ps | sign-off, both levels |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.8 ps; top +2.0 ps at FF and +18.8 ps at SS | same |
 | ALU issue to scratchpad write | <= 12 cycles | 11, on the RTL and on the final netlists | bench `test=workload`; `make latency` on both final netlists |
 | MUL and DOT issue to write | <= 14 cycles | 13, on the RTL and on the final netlists (int8 and int16) | same |
-| Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both passes |
+| Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both levels |
 | int8 DOT rate | >= 4 x `MUL_LANES` MACs per cycle | 32.0 at `MUL_LANES` = 8 | same |
 | `MUL_LANES` | 4 to 8 | 8 | same |
 | Slice utilization | 52% at RTL freeze | 51.2% at synthesis, 56% routed; die 5,715.4 um2 (goal at most 5,716) | `make measure-targets`; sign-off `goals` |
 | Channels between slices | <= 12 um | 10.044 (S2 to S3), 10.8 (S1 to S2) | `make measure-targets` on the routed top |
 | SLVT share of cells | <= 28% | slice 0.2% (36 cells), top 8.2%, all levels 3.0% | same |
-| Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 2.27% (VDD, at S3's pins), 2.28% (VSS, at S2's) | sign-off `ir`, both passes |
-| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.4 ps and 39.6 ps; top 29.3 ps and 33.7 ps (clk, SS); 1.8 ps on `clk_ctrl` against 100 | sign-off `clocks`, both passes |
-| Data slew and load, every corner | Liberty limits (320 ps) | slice met; top 1 pin at SS, 321.1 ps (`cmd_data[17]` to the command queue), met at TT and FF | sign-off `electrical`, both passes |
-| Routing and layout, top | 0 | router 0 markers after the route fix stage, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551 | sign-off `routing`, `lvs`, `drc` |
+| Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 2.27% (VDD, at S3's pins), 2.28% (VSS, at S2's) | sign-off `ir`, both levels |
+| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.4 ps and 39.6 ps; top 29.3 ps and 33.8 ps (clk, SS); 1.7 ps on `clk_ctrl` against 100 | sign-off `clocks`, both levels |
+| Data slew and load, every corner | Liberty limits (320 ps) | slice met; top met, worst 313.0 ps at SS | sign-off `electrical`, both levels |
+| Routing and layout, top | 0 | router 0 markers, no open or short, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551 | sign-off `routing`, `lvs`, `drc` |
 | Cells, slice | planned 22,000 (ceiling 44,000) | 13,662 at synthesis, 15,305 placed | sign-off `size` |
 | Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 4,502 flops in six scan chains | sign-off `size` |
 | Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage |
 | Scan | every chain shifts, <= 1,000 flops a chain | 22 chains shift through the final netlists | `make scan-shift` |
 | Four-state reset | no control output unknown | 15 of 15 known in RTL and final netlists | `make reset-xcheck reset-xcheck-netlist` |
-| Flat timing, every crossing and port | slack >= 0 in func and shift at SS and FF | met in all four; worst hold +5.2 ps (scan ports, func FF), worst setup +8.2 ps (AXI4 ports, func SS) | `make flat-timing` |
+| Flat timing, every crossing and port | slack >= 0 in func and shift at SS and FF | met in all four; worst hold +5.4 ps (scan ports, shift FF), worst setup +8.2 ps (AXI4 ports, func SS) | `make flat-timing` |
 
 ## Status
 
@@ -65,24 +65,27 @@ utilization. The top's own logic came out at about 29,500 cells against 17,000, 
 registers of the spine and the three 256-bit rotators. All levels together hold about 93,600 placed cells and
 19 macros against the plan's 105,000.
 
-Closed in this pass (`runs/top_fourth_pass.rst`): the M6 short at S0's unused feedthrough pin (routing
+Closed in the fourth pass (`runs/top_fourth_pass.rst`): the M6 short at S0's unused feedthrough pin (routing
 obstructions over the slices' 1,359 unused pins), hold at FF at the staging buffers' write data (20 ps more hold
-target at their inputs in the flow, +2.0 ps at FF now), the 74.4 ps clock slew at a reset flop in the S2 to S3
-channel (a buffer beside each register far from its tree driver, 29.3 ps now) and the 84-load net that broke
-slew and cost routed setup (a flow fanout limit of 64). The hold passes use the kit's HB delay cells, which
-halved the hold buffers in the staging buffers' escape field, where a first build of this pass stalled in
-detailed routing. Routing lost 14.7 ps of setup against global route (49 ps before). The router's last marker,
-an M6 spacing at S0's edge, was cleared by a new route fix stage that routes the marker's nets and their pins'
-neighbours again. The top's first run gave `SIGNOFF FAIL bluster_vpu (not signed off): 24 passed; failed: lvs,
-slack, clocks, record; open: routing, electrical`, where lvs, slack and clocks failed only on their third-pass
-rows in `signoff/pending` and record only on the wire length, now recorded again. The second run, after the
-route fix, gave `SIGNOFF FAIL bluster_vpu (not signed off): 28 passed; failed: routing; open: electrical`, where
-routing failed only on its row in `signoff/pending`, now removed, so the top stands at one open item.
+target at their inputs in the flow), the 74.4 ps clock slew at a reset flop in the S2 to S3 channel (a buffer
+beside each register far from its tree driver, 29.3 ps now) and the 84-load net that broke slew and cost routed
+setup (a flow fanout limit of 64). The hold passes use the kit's HB delay cells, which halved the hold buffers in
+the staging buffers' escape field, where a first build of that pass stalled in detailed routing. The router's
+last marker, an M6 spacing at S0's edge, was cleared by the route fix stage, which routes the marker's nets and
+their pins' neighbours again.
 
-Open, in `signoff/pending`: one pin over its slew limit at SS, `u_cmd_queue.cp_data[17]_reg/D` at 321.1 ps
-against 320, on the 144 um wire from `cmd_data[17]`'s port buffer at the notch to the command queue. No flavour
-swap can mend it, so it is left for a `repair_design` ahead of the route fix stage's incremental route, or the
-next pass.
+Closed since (`runs/top_slew_eco.rst`): the last pin over its slew limit, `u_cmd_queue.cp_data[17]_reg/D` at
+321.1 ps on the 144 um wire from `cmd_data[17]`'s port buffer at the notch. The top's ECO now starts with a
+buffer stage: every input pin within 10 ps of 320 ps at SS gets a `BUFx4` on its net and an incremental route.
+It buffered 16 nets, the router ended at 0 markers, and the pin now reads 104.9 ps. The whole run on that
+database gave `SIGNOFF PASS bluster_vpu: 30 passed`, and `signoff/pending` is empty.
+
+Open: one `make signoff` from a clean checkout. A clean clone of 2d38d9b has reproduced the slice bit for bit
+(the databases, netlist, LEF and Liberty views have the same SHA-256, and the GDS, of the same size, differs in
+906 bytes at the date fields of its library and structure headers) and the top's detailed route pass for pass
+so far. At about six and a half hours it is longer than one working session, and
+the two incremental routes at the top (route fix and slew buffers, about 65 minutes each on 4 threads) are the
+part to shorten.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check
@@ -91,7 +94,8 @@ result register not clocked during reset, reloaded before any use) and slice 92 
 by the issue order).
 
 Hand-off: `make latency`, `make bus-plan`, `make handoff` and `make pin-map` run on the final databases, and
-`make signoff` runs them after the own checks. Release 1.0 is not declared, since the top is not signed off.
+`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the `make signoff` run
+from a clean checkout.
 
 ## RTL freeze
 

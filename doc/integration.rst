@@ -9,8 +9,9 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bus plan*.
 
 Both levels are signed off: the slice in run ``slice_fourth_pass`` and the top in ``top_slew_eco``, the fourth
-pass with the slew buffer stage, each by a whole sign-off run. The figures below name the run that produced them.
-Release 1.0 is not declared yet.
+pass with the slew buffer stage, each by a whole sign-off run. A second draw of the top's DRC windows has since
+found a fault at the die's north edge (Known misses and limitations), so the top is to be built again. The
+figures below name the run that produced them. Release 1.0 is not declared yet.
 
 Outline and notch
 -----------------
@@ -397,8 +398,10 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Figure
      - Limit
      - Run
-   * - DRC sample
-     - the deck ran on 111 of the top's 551 windows, no judged marker
+   * - DRC at the top's north edge
+     - 2 M2.W.1 markers in a second draw of windows (``--seed 2``): the top rows' VSS rail lies on the die edge
+       and is trimmed to 9 nm; the default draw (111 of 551 windows) has none. The floorplan fix is committed and
+       not yet built
      - 0 markers
      - ``top_slew_eco``
    * - Top hold at FF
@@ -414,7 +417,7 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - every mutant caught
      - sign-off ``mutants``
 
-No sign-off item is open. Both levels are signed off by whole runs: the top in ``top_slew_eco`` (SIGNOFF PASS,
+Both levels are signed off by whole runs, with the north edge fault above found afterwards: the top in ``top_slew_eco`` (SIGNOFF PASS,
 setup +6.6 ps at SS, hold +18.8 ps at SS and +2.0 ps at FF), the slice in ``slice_fourth_pass`` (SIGNOFF PASS,
 setup +9.5 ps at SS, hold +7.8 ps at FF). Flat timing met at every crossing and port in both modes at SS and FF
 in the own checks of ``top_slew_eco``.

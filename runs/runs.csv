@@ -79,3 +79,4 @@ top_fourth_pass_fix,bluster_vpu,eco (flavour swaps; extracted),6.0,0.0,2.2,,0,30
 top_slew_eco,bluster_vpu,slew buffers (16 nets; incremental route on 4 threads; extracted before the swaps),-6.2,-6.3,9.5,,0,
 top_slew_eco,bluster_vpu,eco (11 flavour swaps; extracted),6.6,0.0,2.0,,0,30538
 top_slew_eco,bluster_vpu,signoff,6.6,,2.0,,0,
+top_slew_eco_drc_seed2,bluster_vpu,drc second draw of windows (--seed 2),,,,,2,

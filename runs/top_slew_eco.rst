@@ -148,6 +148,46 @@ the missing ``report.json``):
 - bus plan: 16 crossings (the command port's row gains the seven ``BUFx4`` buffers); hand-off: 25 files; pin
   map: 639 pins.
 
+Second DRC draw
+---------------
+
+Sign-off's DRC runs the deck on a sample of the die's windows (111 of 551 at the top). A second draw,
+``signoff run signoff/bluster_vpu.toml --only drc --seed 2 -j 2``, on this run's GDS, found two judged markers::
+
+    fail rule/M2.W.1: 2 of 'Min. width of M2 : 18nm' at (81.01, 187.92) in bluster_vpu, (105.21, 187.92) in
+    bluster_vpu; stock blocks have none
+    SIGNOFF FAIL bluster_vpu (not signed off): 0 passed; failed: drc
+
+Both sit on the north edge of the die, at the west ends of the two row segments that touch it (east of S0's halo
+and east of the command queue macro's). The top's core is its whole outline, so the top rows end on the die edge
+and their VSS rail lies on it. pdngen trims the M1 and M2 rails there to the die, 9 nm of their 18 nm
+(``VSS M2 81000 187911 94608 187920`` and two more segments, six shapes on M1 and M2 in all), and the deck marks
+the M2 rails' west ends under M2.W.1. The south edge has no such rail, since its rows were already left out for pdngen's
+vias. The slice, whose core sits 1.08 um inside its outline, passed the same second draw (36 of 64 windows).
+
+The top's floorplan now leaves out the rows along the north edge as well (``flow/bluster_vpu/floorplan.tcl``).
+Its floorplan and grid stages, run in a scratch folder on this run's netlist, end the rows at 187.65 um and leave
+no M1 or M2 grid shape under 18 nm wide, against six before. The change needs the top to be built again from its
+floorplan, which has not been done: every figure of this record comes from the flow of 6a085ab.
+
+Clean clone
+-----------
+
+A clean clone of 2d38d9b, in a folder of its own with an empty ``build/``, ran ``make final-slice route-top`` on
+8 threads beside the runs above. It was moved forward to 0b498b6 while its top's detailed route ran (no input of
+a stage it had run or was running changed), and ``make signoff`` then went on from there:
+
+- slice: every stage database, the netlist, the LEF and the three Liberty views have the same SHA-256 as the
+  signed-off slice's. The GDS, of the same size, differs in 906 bytes, at the date fields of its library and
+  structure headers. With the new ``eco.tcl`` the slice's ECO ran again and wrote the same database, so its final
+  stage did not run again;
+- top: ``1_synth.v`` through ``6_1_grt.odb`` have the same SHA-256 as this run's. Detailed routing went 13,405,
+  1,817, 1,238 markers and on to 1, as in the fourth pass, and the route fix stage went 166, 50, 49 and 0 in 58
+  minutes. Its ``6_2_route.odb`` has the same SHA-256 (``e41b418f...``) as the database that the fourth pass put in
+  place from its scratch copy;
+- the slew buffer stage, the ECO, the final stage and the sign-off runs had not ended when this record was
+  written.
+
 Not done
 --------
 

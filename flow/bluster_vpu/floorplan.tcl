@@ -12,12 +12,14 @@ set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $heigh
 initialize_floorplan -site $site -die_area $outline -core_area $outline
 source $platform_dir/openRoad/make_tracks.tcl
 
-# The rows along the south edges would have their VSS rail on the outline, where pdngen drops its vias. The row
-# under the notch is cut back to the notch's west edge.
+# The rows along the south and north edges would have their VSS rail on the outline. At the south pdngen drops
+# its vias there, and at the north it trims the M1 and M2 rails to 9 nm, half their width, which breaks M2.W.1.
+# The row under the notch is cut back to the notch's west edge.
 set notch_dbu [expr {round($notch_y * 1000)}]
+set height_dbu [expr {round($height * 1000)}]
 foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]
-  if {[$box yMin] == 0} {
+  if {[$box yMin] == 0 || [$box yMax] == $height_dbu} {
     odb::dbRow_destroy $row
   } elseif {[$box yMax] == $notch_dbu} {
     set sites [expr {round($notch_x / 0.054)}]

@@ -30,7 +30,8 @@ Figures are from the runs named: the slice's fourth pass (`runs/slice_fourth_pas
 top's fourth pass with the slew buffer stage of 6a085ab (`runs/top_slew_eco.rst`, on the routed database of
 `runs/top_fourth_pass.rst`), each judged by a whole `signoff run`, and the own checks on those databases
 (`runs/top_slew_eco.rst`). Both levels are signed off: `SIGNOFF PASS vpu_slice: 29 passed` and `SIGNOFF PASS
-bluster_vpu: 30 passed`. The runs were the steps of `make signoff`, each by hand, not one `make signoff` from a
+bluster_vpu: 30 passed`, though a second DRC draw has since found a fault at the top's north edge (see
+Status). The runs were the steps of `make signoff`, each by hand, not one `make signoff` from a
 clean checkout. Layout figures rest on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -48,7 +49,7 @@ clean checkout. Layout figures rest on typical-only SRAM views, so they are esti
 | Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 2.27% (VDD, at S3's pins), 2.28% (VSS, at S2's) | sign-off `ir`, both levels |
 | Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.4 ps and 39.6 ps; top 29.3 ps and 33.8 ps (clk, SS); 1.7 ps on `clk_ctrl` against 100 | sign-off `clocks`, both levels |
 | Data slew and load, every corner | Liberty limits (320 ps) | slice met; top met, worst 313.0 ps at SS | sign-off `electrical`, both levels |
-| Routing and layout, top | 0 | router 0 markers, no open or short, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551 | sign-off `routing`, `lvs`, `drc` |
+| Routing and layout, top | 0 | router 0 markers, no open or short, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551; a second draw (`--seed 2`): 2 M2.W.1 markers at the north edge, open | sign-off `routing`, `lvs`, `drc` |
 | Cells, slice | planned 22,000 (ceiling 44,000) | 13,662 at synthesis, 15,305 placed | sign-off `size` |
 | Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 4,502 flops in six scan chains | sign-off `size` |
 | Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage |
@@ -80,7 +81,14 @@ buffer stage: every input pin within 10 ps of 320 ps at SS gets a `BUFx4` on its
 It buffered 16 nets, the router ended at 0 markers, and the pin now reads 104.9 ps. The whole run on that
 database gave `SIGNOFF PASS bluster_vpu: 30 passed`, and `signoff/pending` is empty.
 
-Open: one `make signoff` from a clean checkout. A clean clone of 2d38d9b has reproduced the slice bit for bit
+Open: the north edge of the top. A second DRC draw (`signoff run --only drc --seed 2`) on the signed-off top found
+2 judged M2.W.1 markers where the top rows' VSS rail lies on the die's north edge and pdngen trims it to 9 nm.
+The default draw's windows did not cover them, so the top's `SIGNOFF PASS` stands on a layout with this known
+fault. The floorplan now leaves out the rows along the north edge (commit after 0b498b6, checked through the
+grid stage in a scratch folder), and the top must be built and signed off again from its floorplan. The figures
+above come from the flow of 6a085ab.
+
+Open as well: one `make signoff` from a clean checkout. A clean clone of 2d38d9b has reproduced the slice bit for bit
 (the databases, netlist, LEF and Liberty views have the same SHA-256, and the GDS, of the same size, differs in
 906 bytes at the date fields of its library and structure headers) and the top's detailed route pass for pass
 so far. At about six and a half hours it is longer than one working session, and
@@ -94,8 +102,8 @@ result register not clocked during reset, reloaded before any use) and slice 92 
 by the issue order).
 
 Hand-off: `make latency`, `make bus-plan`, `make handoff` and `make pin-map` run on the final databases, and
-`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the `make signoff` run
-from a clean checkout.
+`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the north edge fix and
+the `make signoff` run from a clean checkout.
 
 ## RTL freeze
 

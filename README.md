@@ -84,7 +84,7 @@ database gave `SIGNOFF PASS bluster_vpu: 30 passed`, and `signoff/pending` is em
 Open: the north edge of the top. A second DRC draw (`signoff run --only drc --seed 2`) on the signed-off top found
 2 judged M2.W.1 markers where the top rows' VSS rail lies on the die's north edge and pdngen trims it to 9 nm.
 The default draw's windows did not cover them, so the top's `SIGNOFF PASS` stands on a layout with this known
-fault. The floorplan now leaves out the rows along the north edge (commit after 0b498b6, checked through the
+fault. The floorplan now leaves out the rows along the north edge (18ad3be, checked through the
 grid stage in a scratch folder), and the top must be built and signed off again from its floorplan. The figures
 above come from the flow of 6a085ab.
 

@@ -231,12 +231,19 @@ ci-early-top: $(TOP)/1_synth.v
 bench:
 	$(SIGNOFF) run signoff/bluster_vpu.toml --only design,bench -j $(SIGNOFF_CORES) --out $(CI)/bluster_vpu-bench
 
-# Whole runs, the slice first, since the top's levels check reads the slice's verdict, then the own checks and the
-# hand-off: latency simulation, bus plan, views and pin map.
-signoff: final-slice final-top
+# Whole runs, the slice's ahead of the top's, since the top's levels check reads the slice's verdict, then the own
+# checks and the hand-off: latency simulation, bus plan, views and pin map. With make -j 2 the slice's run goes
+# on beside the top's flow.
+.PHONY: signoff-slice signoff-top
+
+signoff-slice: final-slice
 	$(SIGNOFF) run signoff/vpu_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_slice
+
+signoff-top: final-top signoff-slice
 	$(MAKE) bump-sources
 	$(SIGNOFF) run signoff/bluster_vpu.toml -j $(SIGNOFF_CORES) --out build/signoff/bluster_vpu
+
+signoff: signoff-top
 	$(MAKE) own-checks
 	$(MAKE) latency bus-plan handoff pin-map
 

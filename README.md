@@ -145,7 +145,7 @@ signed off.
 | `make latency` | the final netlists of both levels run ALU, MUL and DOT commands, and the issue to write latency is checked against its bound |
 | `make bus-plan` | the bus plan's table (`doc/bus_plan_table.rst`) from both routed levels and the flat timing reports |
 | `make handoff`, `make pin-map` | the views for chip integration under `build/handoff/` (GDS, netlists, SPEF, SDC, LEF, Liberty, budgets), and the pin tables of `doc/integration.rst` |
-| `make signoff` | every level to GDS, a whole `signoff run` of each, the own checks, then the hand-off targets above (hours) |
+| `make signoff` | every level to GDS, a whole `signoff run` of each, the own checks, then the hand-off targets above (hours; with `-j 2` the slice's run goes on beside the top's flow) |
 | `make pictures` | the layout pictures under `runs/` |
 
 `build/` holds every generated file and can be removed at any time.

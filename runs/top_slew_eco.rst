@@ -185,8 +185,8 @@ a stage it had run or was running changed), and ``make signoff`` then went on fr
   1,817, 1,238 markers and on to 1, as in the fourth pass, and the route fix stage went 166, 50, 49 and 0 in 58
   minutes. Its ``6_2_route.odb`` has the same SHA-256 (``e41b418f...``) as the database that the fourth pass put in
   place from its scratch copy;
-- the slew buffer stage, the ECO, the final stage and the sign-off runs had not ended when this record was
-  written.
+- it was stopped in the slew buffer stage's incremental route, since the north edge fix above changes the top
+  from its floorplan. A clean clone of b10c934, with that fix, then started ``make -j 2 signoff``.
 
 Not done
 --------

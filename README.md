@@ -88,12 +88,12 @@ fault. The floorplan now leaves out the rows along the north edge (18ad3be, chec
 grid stage in a scratch folder), and the top must be built and signed off again from its floorplan. The figures
 above come from the flow of 6a085ab.
 
-Open as well: one `make signoff` from a clean checkout. A clean clone of 2d38d9b has reproduced the slice bit for bit
+Open as well: one `make signoff` from a clean checkout. A clean clone of 2d38d9b reproduced the slice bit for bit
 (the databases, netlist, LEF and Liberty views have the same SHA-256, and the GDS, of the same size, differs in
-906 bytes at the date fields of its library and structure headers) and the top's detailed route pass for pass
-so far. At about six and a half hours it is longer than one working session, and
-the two incremental routes at the top (route fix and slew buffers, about 65 minutes each on 4 threads) are the
-part to shorten.
+906 bytes at the date fields of its library and structure headers) and the top up to its route fix stage, whose
+database has the same SHA-256 as the one the signed-off top was built on. It was stopped in the next stage for the
+north edge fix, and a clean clone of b10c934 has started `make -j 2 signoff`. Such a run takes about six hours, and the two incremental
+routes at the top (route fix and slew buffers, about an hour each on 4 threads) are the part to shorten.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check

@@ -111,13 +111,12 @@ build/%/6_2_route.odb: build/%/6_2_route.hash
 	@grep -E "Total number of violations|DRT-0198" $(@D)/6_2_route.log | tail -1
 
 # At the top, markers that the router leaves are routed again with their pins' neighbours in an incremental route.
-# It runs on 4 threads, the count at which it cleared the fourth pass's last marker.
 $(TOP)/6_2_route.hash: flow/lib/route_fix.tcl
 
 $(TOP)/6_2_route.odb: $(TOP)/6_2_route.hash
 	BLOCK=bluster_vpu $(OPENROAD) flow/lib/route.tcl > $(@D)/6_2_route.log 2>&1 || (tail -20 $(@D)/6_2_route.log; exit 1)
 	@grep -E "Total number of violations|DRT-0198" $(@D)/6_2_route.log | tail -1
-	BLOCK=bluster_vpu FLOW_THREADS=4 $(OPENROAD) flow/lib/route_fix.tcl > $(@D)/6_2_route_fix.log 2>&1 \
+	BLOCK=bluster_vpu $(OPENROAD) flow/lib/route_fix.tcl > $(@D)/6_2_route_fix.log 2>&1 \
 	  || { tail -20 $(@D)/6_2_route_fix.log; rm -f $@; exit 1; }
 	@grep "^route_fix" $(@D)/6_2_route_fix.log
 
@@ -139,11 +138,11 @@ build/%/6_3_eco.odb: build/%/6_3_eco.hash
 	@grep -h "^eco:" $(@D)/6_3_eco_*.log | grep -v " -> "
 
 # At the top, every input pin within 10 ps of its slew limit first gets a buffer, and the split nets an incremental
-# route on 4 threads, the count of the route fix stage.
+# route.
 $(TOP)/6_3_eco.hash: flow/lib/eco_buffer.tcl
 
 $(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.hash
-	BLOCK=bluster_vpu FLOW_THREADS=4 $(OPENROAD) flow/lib/eco_buffer.tcl > $(@D)/6_3_buffer.log 2>&1 \
+	BLOCK=bluster_vpu $(OPENROAD) flow/lib/eco_buffer.tcl > $(@D)/6_3_buffer.log 2>&1 \
 	  || { tail -20 $(@D)/6_3_buffer.log; rm -f $@; exit 1; }
 	@grep "^eco_buffer: .*\(nets\|markers\)" $(@D)/6_3_buffer.log
 	for pass in $(ECO_PASSES); do \

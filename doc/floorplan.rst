@@ -435,12 +435,12 @@ The slices' unused pins (the far ends of the feedthroughs at S0, S1 and S3, 1,35
 obstructions at the top, over each pin and 0.2 um beyond its ends, since in the third pass the router laid a via
 on the tip of one of them and kept that short to its last pass.
 
-At the top, two stages follow detailed routing, each an incremental route on 4 threads with the rest of the
-design in place. The route fix stage routes again the nets of any marker the router leaves, with every net that
-has a pin within 1.5 um of it. The slew buffer stage extracts the routed top and gives every standard cell input
-within 10 ps of 320 ps at SS a ``BUFx4``, halfway from the driver to its slow loads. The repair at global route
-leaves the long nets from the notch's port buffers to the command queue unbuffered, and once extracted they read
-up to 341 ps (fourth pass). The post-route ECO then swaps threshold flavours only, for setup and
+At the top, two stages follow detailed routing, each an incremental route with the rest of the design in place.
+The route fix stage routes again the nets of any marker the router leaves, with every net that has a pin within
+1.5 um of it. The slew buffer stage extracts the routed top and gives every standard cell input within 10 ps of
+320 ps at SS a ``BUFx4``, halfway from the driver to its slow loads. The repair at global route leaves the long
+nets from the notch's port buffers to the command queue unbuffered, and once extracted they read up to 341 ps
+(fourth pass). The post-route ECO then swaps threshold flavours only, for setup and
 slew at SS and for hold in both modes at SS and FF, and moves no wire.
 
 After detailed routing, filler cells are placed, the design is extracted with the kit's OpenRCX rules, and the

@@ -30,7 +30,8 @@ Fix
 extraction. Every standard cell input pin within 10 ps of the library's 320 ps at SS gets a buffer: one
 ``BUFx4`` a net, placed halfway from the driver to the middle of the net's slow loads, drives those loads.
 Only the new buffers are legalised, every other cell being locked, and the split nets lose their wires and are
-routed again incrementally with the rest of the design in place, on 4 threads as in the route fix stage. The
+routed again incrementally with the rest of the design in place, on 4 threads in this run as in the route fix
+stage. Both stages were later moved to the flow's 8 threads to shorten a clean run. The
 stage stops with an error if the router leaves a marker. The ECO's passes then read its database
 (``ECO_ROUTED=6_3_buffer``) and extract it again. The slice's ECO is unchanged.
 

@@ -92,8 +92,9 @@ Open as well: one `make signoff` from a clean checkout. A clean clone of 2d38d9b
 (the databases, netlist, LEF and Liberty views have the same SHA-256, and the GDS, of the same size, differs in
 906 bytes at the date fields of its library and structure headers) and the top up to its route fix stage, whose
 database has the same SHA-256 as the one the signed-off top was built on. It was stopped in the next stage for the
-north edge fix, and a clean clone of b10c934 has started `make -j 2 signoff`. Such a run takes about six hours, and the two incremental
-routes at the top (route fix and slew buffers, about an hour each on 4 threads) are the part to shorten.
+north edge fix, and a clean clone of b10c934 has started `make -j 2 signoff`. Such a run took about six and a half hours with the
+two incremental routes at the top (route fix and slew buffers) on 4 threads, about an hour each. They now run on
+the flow's 8 threads, which has not been timed.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check

@@ -404,6 +404,11 @@ Each row names the run that gave the figure. A row is replaced when a later run 
        not yet built
      - 0 markers
      - ``top_slew_eco``
+   * - Slice pin order
+     - the ``scan_in``, ``scan_out`` and ``slice_id`` pins of the signed-off slice stand in an order that the old
+       floorplan script drew from object handles. The script now sorts them by name, not yet built
+     - the same slice from every run
+     - ``top_slew_eco``
    * - Top hold at FF
      - +2.0 ps, the smallest margin of either level
      - 0 ps

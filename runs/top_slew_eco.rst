@@ -189,6 +189,19 @@ a stage it had run or was running changed), and ``make signoff`` then went on fr
 - it was stopped in the slew buffer stage's incremental route, since the north edge fix above changes the top
   from its floorplan. A clean clone of b10c934, with that fix, then started ``make -j 2 signoff``.
 
+Slice pin order
+---------------
+
+The clean clone of fd1d468, run with ``make -j 2 signoff``, built a slice whose floorplan differed from the
+signed-off one, from the same netlist: four ``scan_in`` pins and the ``slice_id`` pins on the front edge stood in
+another order, and the slice's ECO ended at +6.7 ps of setup against +9.5. The slice floorplan sorted the ports
+of its miscellaneous group as port objects, which sorts their handles, not their names. Run twice with nothing
+changed but the size of the environment, the old script gave two more orders (four different databases in all),
+and the script that sorts names gave the same database both times. The fix is in ``flow/vpu_slice/floorplan.tcl``.
+The slice's pins then come in name order, which no run has had before, so the slice too must be built and signed
+off again. The clean clone of 2d38d9b had reproduced the signed-off slice only because its handles happened to
+come in the same order.
+
 Not done
 --------
 

@@ -41,9 +41,10 @@ set misc_ports {clk rst_n slice_id* scan_en scan_mode scan_in* scan_out*}
 set slots {}
 foreach {own front back} $buses {
   if {$own eq "misc"} {
+    # Sorted by name: a sort of the port objects orders them by their handles, which differ from run to run.
     foreach pattern $misc_ports {
-      foreach port [lsort -dictionary [get_ports $pattern]] {
-        lappend slots [get_full_name $port] {} {}
+      foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+        lappend slots $name {} {}
       }
     }
     continue

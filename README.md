@@ -30,8 +30,8 @@ Figures are from the runs named: the slice's fourth pass (`runs/slice_fourth_pas
 top's fourth pass with the slew buffer stage of 6a085ab (`runs/top_slew_eco.rst`, on the routed database of
 `runs/top_fourth_pass.rst`), each judged by a whole `signoff run`, and the own checks on those databases
 (`runs/top_slew_eco.rst`). Both levels are signed off: `SIGNOFF PASS vpu_slice: 29 passed` and `SIGNOFF PASS
-bluster_vpu: 30 passed`, though a second DRC draw has since found a fault at the top's north edge (see
-Status). The runs were the steps of `make signoff`, each by hand, not one `make signoff` from a
+bluster_vpu: 30 passed`, though a second DRC draw has since found a fault at the top's north edge, and the
+slice's pin order was found to change from run to run (see Status). The runs were the steps of `make signoff`, each by hand, not one `make signoff` from a
 clean checkout. Layout figures rest on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -88,13 +88,19 @@ fault. The floorplan now leaves out the rows along the north edge (18ad3be, chec
 grid stage in a scratch folder), and the top must be built and signed off again from its floorplan. The figures
 above come from the flow of 6a085ab.
 
-Open as well: one `make signoff` from a clean checkout. A clean clone of 2d38d9b reproduced the slice bit for bit
+Open as well: the slice's pin order. The slice floorplan sorted the `scan_in`, `scan_out` and `slice_id` ports as
+port objects, so their order on the front edge followed the objects' handles and changed from run to run (four
+orders in four runs of the old script). They are now sorted by name, which gives the same database whatever the
+environment, so the slice must be built and signed off again as well (`runs/top_slew_eco.rst`).
+
+Open as well: one `make signoff` from a clean checkout. A clean clone of 2d38d9b matched the signed-off slice
 (the databases, netlist, LEF and Liberty views have the same SHA-256, and the GDS, of the same size, differs in
 906 bytes at the date fields of its library and structure headers) and the top up to its route fix stage, whose
 database has the same SHA-256 as the one the signed-off top was built on. It was stopped in the next stage for the
-north edge fix, and a clean clone of b10c934 has started `make -j 2 signoff`. Such a run took about six and a half hours with the
-two incremental routes at the top (route fix and slew buffers) on 4 threads, about an hour each. They now run on
-the flow's 8 threads, which has not been timed.
+north edge fix. A clean clone of the current flow has started `make -j 2 signoff`, and `make -j 2 signoff` in its
+folder goes on from its last finished stage. Such a run took about six and a half hours with the two
+incremental routes at the top (route fix and slew buffers) on 4 threads, about an hour each. They now run on the
+flow's 8 threads, which has not been timed.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check
@@ -103,7 +109,7 @@ result register not clocked during reset, reloaded before any use) and slice 92 
 by the issue order).
 
 Hand-off: `make latency`, `make bus-plan`, `make handoff` and `make pin-map` run on the final databases, and
-`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the north edge fix and
+`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the north edge and pin order fixes and
 the `make signoff` run from a clean checkout.
 
 ## RTL freeze

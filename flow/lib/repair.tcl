@@ -27,7 +27,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 # their limit at SS, up to 362 ps on a scan input's 180 um wire from its port buffer.
 if {$corner eq "SS" && $mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
+  # All of the resizer's moves but buffer removal, in two calls. Limited to size, pin swap and buffer, this pass
+  # stopped at -18.5 ps on the sequencer's issue path in a clean build of 028900d. With every move one call stopped
+  # at -5.4 ps, and a second call went on from there to +10.2 ps.
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 global_route -start_incremental
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -8,10 +8,11 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bluster-VPU interface*, and the crossings between the slices and the spine inside the block are described in
 *Bus plan*.
 
-Both levels are signed off: the slice in run ``slice_fourth_pass`` and the top in ``top_slew_eco``, the fourth
-pass with the slew buffer stage, each by a whole sign-off run. A second draw of the top's DRC windows has since
-found a fault at the die's north edge (Known misses and limitations), so the top is to be built again. The
-figures below name the run that produced them. Release 1.0 is not declared yet.
+The slice is signed off in ``clean_run``, a build from an empty ``build/``, and the top in ``top_slew_eco``, the
+fourth pass with the slew buffer stage, each by a whole sign-off run. That top was built on the slice's earlier
+pin order, and a second draw of its DRC windows found a fault at the die's north edge (Known misses and
+limitations), so the top is being built again on the current slice. The figures below name the run that produced
+them. Release 1.0 is not declared yet.
 
 Outline and notch
 -----------------
@@ -404,11 +405,6 @@ Each row names the run that gave the figure. A row is replaced when a later run 
        not yet built
      - 0 markers
      - ``top_slew_eco``
-   * - Slice pin order
-     - the ``scan_in``, ``scan_out`` and ``slice_id`` pins of the signed-off slice stand in an order that the old
-       floorplan script drew from object handles. The script now sorts them by name, not yet built
-     - the same slice from every run
-     - ``top_slew_eco``
    * - Top hold at FF
      - +2.0 ps, the smallest margin of either level
      - 0 ps
@@ -422,7 +418,7 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - every mutant caught
      - sign-off ``mutants``
 
-Both levels are signed off by whole runs, with the north edge fault above found afterwards: the top in ``top_slew_eco`` (SIGNOFF PASS,
-setup +6.6 ps at SS, hold +18.8 ps at SS and +2.0 ps at FF), the slice in ``slice_fourth_pass`` (SIGNOFF PASS,
-setup +9.5 ps at SS, hold +7.8 ps at FF). Flat timing met at every crossing and port in both modes at SS and FF
+Both levels are signed off by whole runs, with the north edge fault above found afterwards: the top in
+``top_slew_eco`` (SIGNOFF PASS, setup +6.6 ps at SS, hold +18.8 ps at SS and +2.0 ps at FF), the slice in
+``clean_run`` (SIGNOFF PASS, setup +12.5 ps at SS, hold +5.3 ps at FF). Flat timing met at every crossing and port in both modes at SS and FF
 in the own checks of ``top_slew_eco``.

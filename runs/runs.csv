@@ -80,3 +80,7 @@ top_slew_eco,bluster_vpu,slew buffers (16 nets; incremental route on 4 threads; 
 top_slew_eco,bluster_vpu,eco (11 flavour swaps; extracted),6.6,0.0,2.0,,0,30538
 top_slew_eco,bluster_vpu,signoff,6.6,,2.0,,0,
 top_slew_eco_drc_seed2,bluster_vpu,drc second draw of windows (--seed 2),,,,,2,
+clean_run,vpu_slice,signoff (028900d and 2225649; lock n/a in the clone),12.5,,5.3,,0,
+clean_run,vpu_slice,release (--release; lock compared),12.5,,5.3,,0,
+clean_run,bluster_vpu,grt repair passes (size; pin swap; buffer) at 028900d,-18.5,-263.3,16.3,0,,
+clean_run,bluster_vpu,grt repair passes (every move but buffer removal; two calls) at 2225649,9.7,0.0,16.3,0,,

@@ -1,0 +1,146 @@
+Clean run: make -j 2 signoff from an empty build
+================================================
+
+A clean clone of 028900d, with ``build/`` empty and the flow's 8 threads, ran ``make -j 2 signoff``. It is the
+first build of the slice with its ports sorted by name (028900d) and of the top without rows along its north
+edge (18ad3be). The slice was built and signed off. The top stopped at global route, where setup missed, and
+was continued at 2225649 with the repair fix below. Stages are stamped by content, so ``make -j 2 signoff`` in the
+same folder went on from the top's clock tree database.
+
+Slice
+-----
+
+``make -j 2 signoff`` ran the slice's whole sign-off twice, at 028900d and again at 2225649, which changed the
+top alone: ``SIGNOFF PASS vpu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+both times. The ``lock`` check had no locked limits to compare with in a clone outside the project's own tree,
+and reported N/A. With the locked limits linked beside the clone, a release run on the same files
+(``signoff run signoff/vpu_slice.toml --release -j 4 --out build/signoff/vpu_slice-release``) gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1137 s
+    PASS  mutants      2 of 2 items passed, 1168 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vpu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass (old pin order)
+     - This run
+   * - Setup at SS (sign-off)
+     - +9.5 ps
+     - +12.5 ps
+   * - Hold at FF (sign-off)
+     - +7.8 ps
+     - +5.3 ps
+   * - Clock slew at TT, port skew
+     - 24.4 ps, 39.6 ps
+     - 24.5 ps, 40.1 ps
+   * - IR drop, VDD and VSS
+     - 0.25%, 0.18%
+     - 0.25%, 0.18%
+   * - Placed cells
+     - 15,305
+     - 15,293
+
+Top at global route
+-------------------
+
+The floorplan, grid, placement and clock tree went through as before (setup +19.1 ps after the clock tree by
+placement estimates). The last repair pass at global route ended at -18.5 ps at SS, with 140 endpoints and
+-263.3 ps of TNS, against +8.4 ps in the fourth pass. Detailed routing would have started on that database, so
+the run was stopped there.
+
+Of the 30 worst endpoints, 28 were on the sequencer's issue decision (``iss_ctl[*]_reg``,
+``u_seq.g_iss_ctl[*].ren_a_reg``, ``queue_level[*]_reg`` and ``iss_rd_valid_reg``) and two in the command
+queue's second entry, at -1.3 ps. The worst path::
+
+    Startpoint: u_seq.cur_active_reg
+    Endpoint: iss_ctl[55]_reg
+                     497.6  497.6   clock network delay (propagated)
+                    1421.7   data arrival time
+                     421.8 1421.8   clock network delay (propagated)
+                     -18.5   slack (VIOLATED)
+
+Two things make it long. The sequencer's registers sit mostly west of the spine, in the rows between staging
+buffer B and S0 (403 of 650 named ``u_seq`` cells), while its hazard logic is in the spine and ``iss_ctl`` is
+at the spine's east edge next to S1 and S2, so the path crosses about 55 um three times (x = 47, 104, 46, 102
+and 119 um). The launching register's clock also arrives 75.8 ps after the capturing one's. Of that, 31.5 ps is the
+derate on the shared part of the tree, which pessimism removal gives back, and 44.4 ps comes from the levels below
+the root, where the west branch's buffers drive 16 to 30 fF against 5 to 16 fF on the east side. Both held in the fourth pass as well (486.9 against 418.9 ps on the same pair),
+where the pair had +19.1 ps at global route.
+
+The repair pass itself was the limit. It was held to three moves (size up, pin swap and buffer), so that the
+hold buffers of the passes before it stay, and it stopped at -18.5 ps with "Unable to repair all setup
+violations". In a scratch session on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair of the last pass
+     - Setup at SS
+     - TNS
+   * - Size up, pin swap, buffer (flow of 028900d)
+     - -18.5 ps
+     - -263.3 ps
+   * - Every move but buffer removal, one call (flow, after legalisation and incremental route)
+     - -5.6 ps
+     - -12.9 ps
+   * - A second call on that database (scratch, before legalisation)
+     - +10.2 ps
+     - 0.0 ps
+
+The first call with every move resized 104 cells (93 of them to a faster flavour), added 15 buffers and cloned
+2 cells. The second resized 118 cells, added 11 buffers and cloned 3. Buffer removal stays out, so no hold
+buffer is lost, and hold at SS stayed at +16.3 ps. The pass now makes both calls (2225649).
+
+Tried first and dropped, each judged on the placement database:
+
+- ``-timing_driven_net_weight_max 5`` in global placement (the default is 1.9) gave a database identical to
+  the flow's, byte for byte. The placer reports a worst slack of -800 ps in each of its timing iterations, and
+  no weight changed. The cause was not found.
+- A placement density of 0.70 instead of 0.62 put 457 named ``u_seq`` cells west of the spine instead of 403,
+  since their own nets and the DMA's, not a full spine, hold them there. The run was stopped after placement.
+- A region for the ``u_seq`` cells over the spine, as an ODB region with a group, made the placer diverge
+  (GPL-0305) in both sizes tried. The flow has no region.
+
+Global route at 2225649
+-----------------------
+
+``make -j 2 signoff`` in the same folder kept the slice and the top's stages through the clock tree, and built
+global route again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the repair passes
+     - Fourth pass
+     - 028900d
+     - 2225649
+   * - Setup at SS (func)
+     - +8.4 ps
+     - -18.5 ps
+     - +9.7 ps
+   * - Hold at SS (func)
+     - +10.3 ps
+     - +16.3 ps
+     - +16.3 ps
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - Wire by global route
+     - 422,933 um
+     - 426,181 um
+     - 426,181 um
+
+The two calls resized 104 and 97 cells, added 15 and 7 buffers and cloned 2 and 2, and ended at -5.4 and
++10.1 ps before legalisation. One slew miss was left by the flow's own estimate (two in the fourth pass).
+
+Read outside the flow at FF on the same database, hold was -4.3 ps at four ``wdata_in`` pins of the command
+queue macro (``fakeregfile_64x64``). The path to ``wdata_in[52]`` runs from ``u_cmd_queue.cp_data[52]_reg``
+through a hold buffer that is now a ``BUFx4`` in SLVT, an inverter in RVT and a ``BUFx2`` in LVT. The ECO's hold
+passes swap such cells slower after routing, unless they lie on a path within 15 ps of setup. Detailed routing
+was started on this database.

@@ -26,18 +26,19 @@ east of the staging buffers is their pins' escape.
 
 ## Targets
 
-Figures are from the runs named: the slice's fourth pass (`runs/slice_fourth_pass.rst`, flow of 3ff8872) and the
-top's fourth pass with the slew buffer stage of 6a085ab (`runs/top_slew_eco.rst`, on the routed database of
-`runs/top_fourth_pass.rst`), each judged by a whole `signoff run`, and the own checks on those databases
-(`runs/top_slew_eco.rst`). Both levels are signed off: `SIGNOFF PASS vpu_slice: 29 passed` and `SIGNOFF PASS
-bluster_vpu: 30 passed`, though a second DRC draw has since found a fault at the top's north edge, and the
-slice's pin order was found to change from run to run (see Status). The runs were the steps of `make signoff`, each by hand, not one `make signoff` from a
-clean checkout. Layout figures rest on typical-only SRAM views, so they are estimates.
+Figures are from the runs named. The slice's come from a clean build (`runs/clean_run.rst`, `make -j 2 signoff`
+from an empty `build/` at 028900d and 2225649, which changed the top alone), with its ports in the order that
+every build now gives: `SIGNOFF PASS vpu_slice`, and with `--release` 29 passed. The top's come from its fourth
+pass with the slew buffer stage of 6a085ab (`runs/top_slew_eco.rst`, on the routed database of
+`runs/top_fourth_pass.rst`), judged by a whole `signoff run` (`SIGNOFF PASS bluster_vpu: 30 passed`), and the own
+checks on that database. That top was built on the slice's earlier pin order and still has the north edge fault
+that a second DRC draw found, so it is being built again in the same clean build (see Status). Layout figures
+rest on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +9.5 ps; top +6.6 ps | sign-off, both levels |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +7.8 ps; top +2.0 ps at FF and +18.8 ps at SS | same |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +12.5 ps; top +6.6 ps | sign-off, both levels |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +5.3 ps at FF; top +2.0 ps at FF and +18.8 ps at SS | same |
 | ALU issue to scratchpad write | <= 12 cycles | 11, on the RTL and on the final netlists | bench `test=workload`; `make latency` on both final netlists |
 | MUL and DOT issue to write | <= 14 cycles | 13, on the RTL and on the final netlists (int8 and int16) | same |
 | Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both levels |
@@ -47,10 +48,10 @@ clean checkout. Layout figures rest on typical-only SRAM views, so they are esti
 | Channels between slices | <= 12 um | 10.044 (S2 to S3), 10.8 (S1 to S2) | `make measure-targets` on the routed top |
 | SLVT share of cells | <= 28% | slice 0.2% (36 cells), top 8.2%, all levels 3.0% | same |
 | Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 2.27% (VDD, at S3's pins), 2.28% (VSS, at S2's) | sign-off `ir`, both levels |
-| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.4 ps and 39.6 ps; top 29.3 ps and 33.8 ps (clk, SS); 1.7 ps on `clk_ctrl` against 100 | sign-off `clocks`, both levels |
+| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.5 ps and 40.1 ps; top 29.3 ps and 33.8 ps (clk, SS); 1.7 ps on `clk_ctrl` against 100 | sign-off `clocks`, both levels |
 | Data slew and load, every corner | Liberty limits (320 ps) | slice met; top met, worst 313.0 ps at SS | sign-off `electrical`, both levels |
 | Routing and layout, top | 0 | router 0 markers, no open or short, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551; a second draw (`--seed 2`): 2 M2.W.1 markers at the north edge, open | sign-off `routing`, `lvs`, `drc` |
-| Cells, slice | planned 22,000 (ceiling 44,000) | 13,662 at synthesis, 15,305 placed | sign-off `size` |
+| Cells, slice | planned 22,000 (ceiling 44,000) | 13,662 at synthesis, 15,293 placed | sign-off `size` |
 | Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 4,502 flops in six scan chains | sign-off `size` |
 | Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage |
 | Scan | every chain shifts, <= 1,000 flops a chain | 22 chains shift through the final netlists | `make scan-shift` |
@@ -81,26 +82,20 @@ buffer stage: every input pin within 10 ps of 320 ps at SS gets a `BUFx4` on its
 It buffered 16 nets, the router ended at 0 markers, and the pin now reads 104.9 ps. The whole run on that
 database gave `SIGNOFF PASS bluster_vpu: 30 passed`, and `signoff/pending` is empty.
 
-Open: the north edge of the top. A second DRC draw (`signoff run --only drc --seed 2`) on the signed-off top found
-2 judged M2.W.1 markers where the top rows' VSS rail lies on the die's north edge and pdngen trims it to 9 nm.
-The default draw's windows did not cover them, so the top's `SIGNOFF PASS` stands on a layout with this known
-fault. The floorplan now leaves out the rows along the north edge (18ad3be, checked through the
-grid stage in a scratch folder), and the top must be built and signed off again from its floorplan. The figures
-above come from the flow of 6a085ab.
+Closed since, in a clean build (`runs/clean_run.rst`): the slice's pin order. The slice floorplan sorted the
+`scan_in`, `scan_out` and `slice_id` ports as port objects, so their order followed the objects' handles and
+changed from run to run. They are sorted by name now (028900d), and the slice built on that order from an empty
+`build/` is signed off (`SIGNOFF PASS vpu_slice: 28 passed`, and 29 with `--release`, where the lock is compared).
 
-Open as well: the slice's pin order. The slice floorplan sorted the `scan_in`, `scan_out` and `slice_id` ports as
-port objects, so their order on the front edge followed the objects' handles and changed from run to run (four
-orders in four runs of the old script). They are now sorted by name, which gives the same database whatever the
-environment, so the slice must be built and signed off again as well (`runs/top_slew_eco.rst`).
-
-Open as well: one `make signoff` from a clean checkout. A clean clone of 2d38d9b matched the signed-off slice
-(the databases, netlist, LEF and Liberty views have the same SHA-256, and the GDS, of the same size, differs in
-906 bytes at the date fields of its library and structure headers) and the top up to its route fix stage, whose
-database has the same SHA-256 as the one the signed-off top was built on. It was stopped in the next stage for the
-north edge fix. A clean clone of the current flow has started `make -j 2 signoff`, and `make -j 2 signoff` in its
-folder goes on from its last finished stage. Such a run took about six and a half hours with the two
-incremental routes at the top (route fix and slew buffers) on 4 threads, about an hour each. They now run on the
-flow's 8 threads, which has not been timed.
+Open: the top's rebuild. A second DRC draw (`signoff run --only drc --seed 2`) on the signed-off top found 2
+judged M2.W.1 markers where the top rows' VSS rail lies on the die's north edge and pdngen trims it to 9 nm. The
+floorplan now leaves out the rows along the north edge (18ad3be). In the clean build of 028900d the top's last
+repair pass at global route stopped at -18.5 ps of setup on the sequencer's issue path, which crosses about 55 um
+between the sequencer's registers west of the spine and its logic in the spine three times, on a launching clock
+76 ps later than the capturing one (44 ps of it below the tree's root). The pass was held to sizing, pin swaps and buffering, and it now uses every
+move but buffer removal in two calls (2225649), which gave +9.7 ps at global route with no overflow. The same
+build went on to detailed routing at 2225649. `make -j 2 signoff` in its folder goes on from its last finished
+stage, and the top's figures above are replaced when its sign-off has run.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check
@@ -109,8 +104,7 @@ result register not clocked during reset, reloaded before any use) and slice 92 
 by the issue order).
 
 Hand-off: `make latency`, `make bus-plan`, `make handoff` and `make pin-map` run on the final databases, and
-`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the north edge and pin order fixes and
-the `make signoff` run from a clean checkout.
+`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the top's sign-off in the clean build.
 
 ## RTL freeze
 

@@ -138,13 +138,19 @@ build/%/6_3_eco.odb: build/%/6_3_eco.hash
 	@grep -h "^eco:" $(@D)/6_3_eco_*.log | grep -v " -> "
 
 # At the top, every input pin within 10 ps of its slew limit first gets a buffer, and the split nets an incremental
-# route.
-$(TOP)/6_3_eco.hash: flow/lib/eco_buffer.tcl
+# route, in a stage of its own, so that a change to the ECO's passes alone does not route again.
+$(TOP)/6_3_buffer.hash: $(TOP)/6_2_route.odb flow/lib/eco_buffer.tcl flow/lib/extract.tcl $(OPEN) \
+		flow/bluster_vpu/setup.tcl constraints/bluster_vpu.func.sdc FORCE
+	@flow/lib/stamp.sh $@ "DETAILED ROUTE" $(filter-out FORCE,$^)
 
-$(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.hash
+$(TOP)/6_3_buffer.odb: $(TOP)/6_3_buffer.hash
 	BLOCK=bluster_vpu $(OPENROAD) flow/lib/eco_buffer.tcl > $(@D)/6_3_buffer.log 2>&1 \
 	  || { tail -20 $(@D)/6_3_buffer.log; rm -f $@; exit 1; }
 	@grep "^eco_buffer: .*\(nets\|markers\)" $(@D)/6_3_buffer.log
+
+$(TOP)/6_3_eco.hash: $(TOP)/6_3_buffer.odb
+
+$(TOP)/6_3_eco.odb: $(TOP)/6_3_eco.hash
 	for pass in $(ECO_PASSES); do \
 	  set -- $$(echo $$pass | tr : ' '); \
 	  BLOCK=bluster_vpu ECO_ROUTED=6_3_buffer PASS=$$1 MODE=$$2 CORNER=$$3 $(OPENROAD) flow/lib/eco.tcl \

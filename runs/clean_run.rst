@@ -144,3 +144,47 @@ queue macro (``fakeregfile_64x64``). The path to ``wdata_in[52]`` runs from ``u_
 through a hold buffer that is now a ``BUFx4`` in SLVT, an inverter in RVT and a ``BUFx2`` in LVT. The ECO's hold
 passes swap such cells slower after routing, unless they lie on a path within 15 ps of setup. Detailed routing
 was started on this database.
+
+Detailed route and ECO
+----------------------
+
+The router reached 0 markers on its own in 18 passes (11,994, 2,094, 1,556, 200, 64, 21, 21, then 2 or 3 for ten
+passes, then 0) in 77 minutes on 8 threads, so the route fix stage found no net to route again. Read outside the
+flow on the routed database with the extraction of the slew buffer stage, setup at SS was -2.6 ps on the same
+issue endpoints (``queue_level[2]_reg`` and ``iss_ctl[54]_reg``), and hold at FF -3.9 ps at
+``u_cmd_queue.u_ram.u_macro/wdata_in[52]``, both before the ECO's swaps. Hold at SS was +5.0 ps. The slew buffer
+stage found 8 nets with an input pin over 310 ps.
+The slew buffer stage placed 8 buffers, three of them on ``cmd_data`` bits from the notch as in the fourth pass,
+and its incremental route went 253, 72, 73, 5, 5, 0 markers in about 40 minutes on 8 threads.
+
+The ECO's setup pass swapped 15 cells, the launching flop ``u_seq.cur_active_reg`` among them, and its hold
+passes 10. Its last check read setup +5.1 ps and hold +12.8 ps at SS, and setup +192.1 ps and hold -0.045 ps at
+FF::
+
+    eco: hold slack -0.045 ps at u_spine.wi_dma_data[25]_reg/SI in func at FF, with no cell left to swap
+
+The path runs from ``u_dma.pack_low_q[20]_reg`` (LVT) through the hold buffer ``hold5408`` and the repeater
+``wire6017``, both RVT already, into the scan input of a spine register whose clock is 53 ps later. The ECO kept
+flops at their flavour, so nothing was left to swap.
+
+Top sign-off
+------------
+
+``make bump-sources``, then ``signoff run signoff/bluster_vpu.toml -j 6 --out build/signoff/bluster_vpu``::
+
+    FAIL  slack        34 of 36 items passed, 360 s
+            fail hold/func/FF: -4.5e-05 ns (at least 0), u_dma.pack_low_q[20]_reg/QN to u_spine.wi_dma_data[25]_reg/SI; 1 of 10676 endpoints miss, by 4.5e-05 ns in all
+            fail hold/shift/FF: -4.5e-05 ns (at least 0), u_dma.pack_low_q[20]_reg/QN to u_spine.wi_dma_data[25]_reg/SI; 1 of 15176 endpoints miss, by 4.5e-05 ns in all
+
+Fix
+---
+
+The ECO's hold passes now swap the launching flop one flavour slower when a path has no logic cell left, unless
+the flop lies on a path within 15 ps of setup. Read outside the flow on the ECO database,
+``u_dma.pack_low_q[20]_reg`` in RVT gives the path +7.7 ps, and the flop's other paths, to the staging buffers'
+write data, keep 485 ps of setup at SS. The ECO passes of the new script, run in a scratch folder on this build's
+slew buffer database, swapped that flop and ended at setup +5.1 ps and hold +12.8 ps at SS, and hold +2.1 ps at
+FF, with no endpoint left.
+
+The slew buffer stage is now a make target of its own (``build/bluster_vpu/6_3_buffer.odb``), so that a change
+to the ECO's passes does not route again.

@@ -67,10 +67,14 @@ set wired [llength [lmap net [$design getNets] {expr {[$net getWire] eq "NULL" ?
 
 # HOLD
 # Hold misses left after routing are a few ps. A logic cell on the missing path goes one flavour slower, the one
-# nearest the endpoint first, until the path has its margin. Flops and clock gates keep their flavour.
-proc swap_slower {inst} {
+# nearest the endpoint first, until the path has its margin. Flops and clock gates keep their flavour, but for
+# the launching flop of a path that has no logic cell left.
+proc swap_slower {inst {flop 0}} {
   set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
-  if {![regexp {^(.*)_(SL|L)$} $master -> base flavour] || [regexp {^(SDF|DFF|ICG)} $master]} {
+  if {![regexp {^(.*)_(SL|L)$} $master -> base flavour] || [regexp {^ICG} $master]} {
+    return 0
+  }
+  if {[regexp {^(SDF|DFF)} $master] != $flop} {
     return 0
   }
   replace_cell $inst ${base}_[dict get {SL L L R} $flavour]
@@ -137,6 +141,15 @@ if {$pass eq "hold"} {
         incr swaps
         break
       }
+    }
+    # In the clean build of 2225649 a scan path from u_dma.pack_low_q[20]_reg through two RVT buffers missed hold
+    # at FF by 0.045 ps, and its launching flop in RVT gave it +7.7 ps. A flop on a path within 15 ps of setup
+    # keeps its flavour, and the check passes time the tree's new load at both corners.
+    set launch [get_cells -quiet -of_objects [lindex [data_pins $end] 0]]
+    if {!$done && $launch ne {} && ![dict exists $setup_cells [get_full_name $launch]] && [swap_slower $launch 1]} {
+      puts "eco: launching flop [get_full_name $launch] swapped slower"
+      set done 1
+      incr swaps
     }
     if {!$done} {
       puts [format "eco: hold slack %s ps at %s in %s at %s, with no cell left to swap" \

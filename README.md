@@ -89,13 +89,23 @@ changed from run to run. They are sorted by name now (028900d), and the slice bu
 
 Open: the top's rebuild. A second DRC draw (`signoff run --only drc --seed 2`) on the signed-off top found 2
 judged M2.W.1 markers where the top rows' VSS rail lies on the die's north edge and pdngen trims it to 9 nm. The
-floorplan now leaves out the rows along the north edge (18ad3be). In the clean build of 028900d the top's last
-repair pass at global route stopped at -18.5 ps of setup on the sequencer's issue path, which crosses about 55 um
-between the sequencer's registers west of the spine and its logic in the spine three times, on a launching clock
-76 ps later than the capturing one (44 ps of it below the tree's root). The pass was held to sizing, pin swaps and buffering, and it now uses every
-move but buffer removal in two calls (2225649), which gave +9.7 ps at global route with no overflow. The same
-build went on to detailed routing at 2225649. `make -j 2 signoff` in its folder goes on from its last finished
-stage, and the top's figures above are replaced when its sign-off has run.
+floorplan now leaves out the rows along the north edge (18ad3be). The top is being built again on that
+floorplan and the current slice in the clean build, which found two more faults, each fixed in the flow:
+
+- The top's last repair pass at global route stopped at -18.5 ps of setup on the sequencer's issue path, which
+  crosses about 55 um three times between the sequencer's registers west of the spine and its logic in the
+  spine, on a launching clock 76 ps later than the capturing one (44 ps of it below the tree's root). The pass
+  was held to sizing, pin swaps and buffering. It now uses every move but buffer removal in two calls
+  (2225649), which gave +9.7 ps at global route with no overflow. Routing then reached 0 markers on its own,
+  and the ECO ended at +5.1 ps of setup at SS.
+- The top's sign-off in that build failed one item: hold at FF by 0.045 ps on a scan path from
+  `u_dma.pack_low_q[20]_reg`, whose cells were all RVT already. The ECO's hold passes now swap such a path's
+  launching flop one flavour slower when it is on no path within 15 ps of setup (1a52f25). Run in a scratch
+  folder on the build's slew buffer database, the new passes gave +2.1 ps of hold at FF and kept +5.1 ps of
+  setup at SS. The build is to go on from its slew buffer stage with this ECO.
+
+`make -j 2 signoff` in the build's folder goes on from its last finished stage, and the top's figures above are
+replaced when its sign-off passes.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check

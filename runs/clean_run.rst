@@ -176,6 +176,48 @@ Top sign-off
             fail hold/func/FF: -4.5e-05 ns (at least 0), u_dma.pack_low_q[20]_reg/QN to u_spine.wi_dma_data[25]_reg/SI; 1 of 10676 endpoints miss, by 4.5e-05 ns in all
             fail hold/shift/FF: -4.5e-05 ns (at least 0), u_dma.pack_low_q[20]_reg/QN to u_spine.wi_dma_data[25]_reg/SI; 1 of 15176 endpoints miss, by 4.5e-05 ns in all
 
+    PASS  lvs          7 of 7 items passed, 656 s
+    PASS  clocks       13 of 13 items passed, 821 s
+    PASS  routing      6 of 6 items passed, 854 s
+    PASS  ir           2 of 2 items passed, 870 s
+    PASS  drc          3 of 3 items passed, 2550 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL bluster_vpu (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed on the new floorplan and the current slice. make stopped there, so the own checks and
+the hand-off targets did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_slew_eco``
+     - This run
+   * - Setup at SS (func)
+     - +6.6 ps
+     - +5.1 ps
+   * - Hold at SS, at FF
+     - +18.8 ps, +2.0 ps
+     - +23.8 ps, -0.045 ps
+   * - Worst slew at SS
+     - 313.0 ps
+     - 314.0 ps (``_31864_/Y``)
+   * - Clock slew at TT, port skew at SS (clk)
+     - 29.3 ps, 33.8 ps
+     - 24.4 ps, 22.7 ps
+   * - IR drop, VDD and VSS
+     - 2.27%, 2.28%
+     - 2.27%, 2.28%
+   * - Power on the workload
+     - 220.3 mW
+     - 220.3 mW
+   * - Router markers, DRC judged markers (111 of 551 windows)
+     - 0, 0
+     - 0, 0
+   * - Wire
+     - 370,727 um
+     - 373,090 um
+
 Fix
 ---
 

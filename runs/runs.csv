@@ -84,3 +84,7 @@ clean_run,vpu_slice,signoff (028900d and 2225649; lock n/a in the clone),12.5,,5
 clean_run,vpu_slice,release (--release; lock compared),12.5,,5.3,,0,
 clean_run,bluster_vpu,grt repair passes (size; pin swap; buffer) at 028900d,-18.5,-263.3,16.3,0,,
 clean_run,bluster_vpu,grt repair passes (every move but buffer removal; two calls) at 2225649,9.7,0.0,16.3,0,,
+clean_run,bluster_vpu,route (0 markers in 18 passes; read before the ECO),-2.6,,5.0,,0,
+clean_run,bluster_vpu,eco (15 setup and 10 hold swaps; one hold path with no cell left),5.1,0.0,-0.0,,0,
+clean_run,bluster_vpu,signoff (FAIL: slack; hold at FF -0.045 ps),5.1,,-0.0,,0,
+clean_run_eco_fix,bluster_vpu,eco passes of 1a52f25 on the build's slew buffer database (scratch),5.1,0.0,2.1,,0,

@@ -100,7 +100,7 @@ Tried first and dropped, each judged on the placement database:
 
 - ``-timing_driven_net_weight_max 5`` in global placement (the default is 1.9) gave a database identical to
   the flow's, byte for byte. The placer reports a worst slack of -800 ps in each of its timing iterations, and
-  no weight changed. The cause was not found.
+  no weight changed. The cause was found later (Timing-driven placement, below).
 - A placement density of 0.70 instead of 0.62 put 457 named ``u_seq`` cells west of the spine instead of 403,
   since their own nets and the DMA's, not a full spine, hold them there. The run was stopped after placement.
 - A region for the ``u_seq`` cells over the spine, as an ODB region with a group, made the placer diverge
@@ -230,3 +230,124 @@ FF, with no endpoint left.
 
 The slew buffer stage is now a make target of its own (``build/bluster_vpu/6_3_buffer.odb``), so that a change
 to the ECO's passes does not route again.
+
+Sign-off at 6394e26
+-------------------
+
+``make -j 2 signoff`` in the same folder at 6394e26 kept the slice, the top's stages through the slew buffer
+database and the slice's sign-off, and built the ECO again with the new hold passes. The ECO's log:
+
+- setup pass: 15 swaps (``u_seq.cur_active_reg`` to a faster flavour among them), setup at SS -2.5 to +5.1 ps;
+- hold pass in func at FF: 10 swaps, -3.9 to +2.1 ps, with the line "launching flop
+  ``u_dma.pack_low_q[20]_reg`` swapped slower";
+- hold pass in shift at SS: 1 swap, -0.4 to +7.4 ps;
+- last check: setup +5.1 ps and hold +12.8 ps at SS, setup +192.1 ps and hold +2.1 ps at FF.
+
+The router's own checker counted 470 markers before and after the swaps, as in the earlier ECO runs; it is not
+the sign-off's routing check, which passed. The slew buffer stage had 0 markers. The top's sign-off::
+
+    SIGNOFF PASS bluster_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``drc`` on 111 of 551 windows in 2830 s and ``mutants`` passing with mutant 17 surviving (listed in the
+README). make went on through the own checks and the hand-off targets, and all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2225649
+     - 6394e26
+   * - Setup at SS (func)
+     - +5.1 ps
+     - +5.1 ps (``u_cmd_queue.head_valid_reg`` to ``queue_level[2]_reg/D``)
+   * - Hold at FF (func), at SS (func, shift)
+     - -0.045 ps, +23.8 ps
+     - +2.09 ps (``u_cmd_queue.cp_data[49]_reg`` to the command queue macro's ``wdata_in[49]``), +23.8 ps,
+       +23.2 ps
+   * - Hold at TT
+     - not read
+     - +12.8 ps
+   * - Output setup margin
+     - not read
+     - +43.2 ps
+   * - Clock slew at TT, port skew (clk at SS and FF, clk_ctrl)
+     - 24.4 ps, 22.7 ps
+     - 24.4 ps, 22.7 and 20.5 ps, 3.7 ps
+   * - Worst slew, worst load
+     - 314.0 ps
+     - 314.0 ps (``_31864_/Y``), 17.78 fF
+   * - IR drop, VDD (u_slice3) and VSS (u_slice2)
+     - 2.27%, 2.28%
+     - 2.27%, 2.28%
+   * - Power on the workload
+     - 220.3 mW
+     - 220.3 mW
+   * - Wire (M2 to M7)
+     - 373,090 um
+     - 373,090 um (70,773, 127,039, 66,387, 57,925, 35,484 and 15,481 um)
+
+Own checks and hand-off in the same make: measure-targets at both levels (SLVT 35 of 15,293 cells in the slice,
+0.2%; 2,878 of 32,613 at the top, 8.8%; 3,018 of 93,785 over all levels, 3.2%; slice utilisation 51.2% after
+synthesis and 55.9% placed; channels 10.800 and 10.044 um; IR drop 2.28% at the top and 0.25% in the slice, 2.53%
+in all against 3%); scan shift (4 chains in the slice, 22 at the top, all shift); four-state reset (15 control
+outputs known in the RTL and the netlist); flat timing in func and shift at SS and FF (func at SS: cmd and rsp
+ports setup +22.0 ps and hold +23.8 ps, AXI4 +11.4 and +72.9 ps, AXI4-Lite +362.7 and +109.4 ps, scan ports +51.9
+and +33.1 ps; shift at FF: worst hold +14.0 ps from S1 into the spine, scan ports +22.5 ps, AXI4-Lite +20.9 ps);
+netlist latency (ALU 11 cycles against 12, MUL and DOT in int8 and int16 13 against 14, 5 of 5); bus plan (16
+crossings; its table is rewritten by the run); pin map (639 pins, 61 ports, table unchanged); hand-off (25 files,
+GDS merge passed).
+
+A second draw of DRC windows, ``signoff run signoff/bluster_vpu.toml --only drc --seed 2 -j 3 --out
+build/signoff/drc-seed2``, passed 3 of 3 in 3810 s, so the north edge fault seen in ``top_slew_eco_drc_seed2``
+is closed by the floorplan without rows along the north edge.
+
+This build started empty at 028900d and went on at 2225649 and 6394e26 by content-stamped stages; its folder and
+logs were lost with the machine. The uninterrupted build at one commit is recorded in ``runs/release_run.rst``.
+
+Timing-driven placement
+-----------------------
+
+The -800 ps worst slack that the placer reports (GPL-0106) comes from input ports with no load in the placement
+database: ``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]`` at -800 ps, and ``m_axi_bid``, ``m_axi_rid``,
+``m_axi_rlast`` and ``scan_in[0..5]`` at -550 ps (the scan inputs are stitched only after placement). Read in
+a scratch session on the placement step through ``rsz::resize_slack_preamble``, ``rsz::find_resize_slacks``,
+``rsz::resize_worst_slack_nets`` and ``rsz::resize_net_slack``, these 13 nets set the far end of the placer's
+weight ramp; the next nets are ``cmd_valid`` at +11.9 ps, and the last of 2,793 is at +132.8 ps. So every real
+net lands near the low end, whatever the maximum weight, which is why a maximum of 5 changed nothing. Why the
+database was identical byte for byte, not only close, was not found.
+
+A scratch run on 4 threads (git worktree of 6394e26) put ``set_false_path -from`` those 13 ports before global
+placement and took it off with ``unset_path_exceptions`` before scan stitching:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow (4 threads)
+     - False path on unloaded inputs
+   * - Placer's worst and best reported slack
+     - -800 ps
+     - -31.2 ps, +21.0 ps
+   * - Setup after placement (estimate)
+     - +17.4 ps
+     - +28.1 ps
+   * - ``u_seq`` cells west of x = 80 um
+     - 403 of 650
+     - 373 of 650
+   * - Setup, hold after the clock tree (estimate)
+     - +19.1 ps, -8.1 ps
+     - +17.7 ps, -1.0 ps
+   * - Global route: first repair, then after the four passes (SS setup)
+     - -18.5 ps, +9.7 ps
+     - +19.4 ps, +21.4 ps
+   * - Hold after the four passes, at SS and FF
+     - +16.3 ps, +9.8 ps
+     - +11.6 ps, +5.9 ps
+   * - Overflow, wire by global route
+     - 0, 426,181 um
+     - 0, 438,117 um
+
+The base run on 4 threads gave the 8-thread build's figures, although its database was not byte-identical.
+The fix changes the top's placement and so every stage after it; it was not put in the flow ahead of the
+release, since a new placement needs a new route and sign-off of its own. It is the first change for
+the top's next pass.

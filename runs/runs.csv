@@ -88,3 +88,8 @@ clean_run,bluster_vpu,route (0 markers in 18 passes; read before the ECO),-2.6,,
 clean_run,bluster_vpu,eco (15 setup and 10 hold swaps; one hold path with no cell left),5.1,0.0,-0.0,,0,
 clean_run,bluster_vpu,signoff (FAIL: slack; hold at FF -0.045 ps),5.1,,-0.0,,0,
 clean_run_eco_fix,bluster_vpu,eco passes of 1a52f25 on the build's slew buffer database (scratch),5.1,0.0,2.1,,0,
+clean_run,bluster_vpu,eco (15 setup and 11 hold swaps; launching flop u_dma.pack_low_q[20]_reg slower) at 6394e26,5.1,0.0,2.1,,0,
+clean_run,bluster_vpu,signoff (PASS: 30 passed) at 6394e26,5.1,,2.1,,0,
+clean_run_drc_seed2,bluster_vpu,drc second draw of windows (--seed 2) at 6394e26,,,,,0,
+gpl_dangling_probe,bluster_vpu,place (false path on 13 unloaded inputs; scratch; 4 threads),28.1,,,,,
+gpl_dangling_probe,bluster_vpu,global route (after the four repair passes; scratch),21.4,0.0,11.6,0,,

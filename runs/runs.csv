@@ -93,3 +93,10 @@ clean_run,bluster_vpu,signoff (PASS: 30 passed) at 6394e26,5.1,,2.1,,0,
 clean_run_drc_seed2,bluster_vpu,drc second draw of windows (--seed 2) at 6394e26,,,,,0,
 gpl_dangling_probe,bluster_vpu,place (false path on 13 unloaded inputs; scratch; 4 threads),28.1,,,,,
 gpl_dangling_probe,bluster_vpu,global route (after the four repair passes; scratch),21.4,0.0,11.6,0,,
+release_run,vpu_slice,signoff (PASS: 29 passed; make -j 2 signoff at 6394e26 from an empty build),12.5,,5.3,,0,
+release_run,bluster_vpu,global route (after the four repair passes),9.7,0.0,16.3,0,,
+release_run,bluster_vpu,detailed route (0 markers in 18 passes; 27 minutes on 8 threads),,,,,0,
+release_run,bluster_vpu,eco (15 setup and 11 hold swaps),5.1,0.0,2.1,,0,
+release_run,bluster_vpu,signoff (PASS: 30 passed),5.1,,2.1,,0,
+release_run,vpu_slice,signoff --release on the same build (PASS: 29 passed),12.5,,5.3,,0,
+release_run,bluster_vpu,signoff --release on the same build (PASS: 30 passed),5.1,,2.1,,0,

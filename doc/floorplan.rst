@@ -227,7 +227,7 @@ Because h is larger than s, S0 sits 26 um higher than S1. The top rows above S1 
 hold top logic and repeaters. The bottom and top rows are removed and the row under the notch's south edge is cut
 back to the notch, since their VSS rail would lie on the outline. pdngen drops its vias there at the south edge,
 and at the north edge it trims the M1 and M2 rails to 9 nm, which a second DRC draw marked under M2.W.1
-(``runs/top_slew_eco.rst``).
+(``runs/top_slew_eco.rst``). Without those rows the same draw passed (``runs/clean_run.rst``).
 
 Staging buffers
 ---------------

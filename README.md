@@ -9,10 +9,10 @@ on the 500 MHz control clock.
 
 ![Routed top level](runs/bluster_vpu_final.png)
 
-The routed top level (`make pictures`, from the final database of `runs/top_slew_eco.rst`): the four slices
-(dark blue), the staging buffers and the command queue macro (grey), the spine's cells (green), flops (blue) and
-buffers (yellow). The notch at the north-east corner is left for the scalar core, and the strip without cells
-east of the staging buffers is their pins' escape.
+The routed top level of the release run (`runs/release_run.rst`, drawn by the recipe of `make pictures`): the
+four slices (dark blue), the staging buffers and the command queue macro (grey), the spine's cells (green), flops
+(blue) and buffers (yellow). The notch at the north-east corner is left for the scalar core, and the strip without
+cells east of the staging buffers is their pins' escape.
 
 ## Documents
 
@@ -26,37 +26,34 @@ east of the staging buffers is their pins' escape.
 
 ## Targets
 
-Figures are from the runs named. The slice's come from a clean build (`runs/clean_run.rst`, `make -j 2 signoff`
-from an empty `build/` at 028900d and 2225649, which changed the top alone), with its ports in the order that
-every build now gives: `SIGNOFF PASS vpu_slice`, and with `--release` 29 passed. The top's come from its fourth
-pass with the slew buffer stage of 6a085ab (`runs/top_slew_eco.rst`, on the routed database of
-`runs/top_fourth_pass.rst`), judged by a whole `signoff run` (`SIGNOFF PASS bluster_vpu: 30 passed`), and the own
-checks on that database. That top was built on the slice's earlier pin order and still has the north edge fault
-that a second DRC draw found, so it is being built again in the same clean build (see Status). Layout figures
-rest on typical-only SRAM views, so they are estimates.
+Every figure below comes from one run: `make -j 2 signoff` at commit 6394e26, from a clean clone with `build/`
+empty, the flow's 8 threads and `signoff` on 6 cores, in 91 minutes without a stop (`runs/release_run.rst`). It
+gave `SIGNOFF PASS vpu_slice: 29 passed` and `SIGNOFF PASS bluster_vpu: 30 passed`, with the locked limits
+compared, then the own checks and the hand-off targets, all passing. Layout figures rest on typical-only SRAM
+views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +12.5 ps; top +6.6 ps | sign-off, both levels |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +5.3 ps at FF; top +2.0 ps at FF and +18.8 ps at SS | same |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | slice +12.5 ps; top +5.1 ps | sign-off `slack`, both levels |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +5.3 ps at FF; top +2.1 ps at FF and +23.2 ps at SS | same |
 | ALU issue to scratchpad write | <= 12 cycles | 11, on the RTL and on the final netlists | bench `test=workload`; `make latency` on both final netlists |
 | MUL and DOT issue to write | <= 14 cycles | 13, on the RTL and on the final netlists (int8 and int16) | same |
 | Stream of unaligned 1 KiB ALU commands | >= 32 bytes per cycle | 32.0 | sign-off bench, both levels |
 | int8 DOT rate | >= 4 x `MUL_LANES` MACs per cycle | 32.0 at `MUL_LANES` = 8 | same |
 | `MUL_LANES` | 4 to 8 | 8 | same |
-| Slice utilization | 52% at RTL freeze | 51.2% at synthesis, 56% routed; die 5,715.4 um2 (goal at most 5,716) | `make measure-targets`; sign-off `goals` |
+| Slice utilization | 52% at RTL freeze | 51.2% at synthesis, 55.9% routed; die 5,715.4 um2 (goal at most 5,716) | `make measure-targets`; sign-off `goals` |
 | Channels between slices | <= 12 um | 10.044 (S2 to S3), 10.8 (S1 to S2) | `make measure-targets` on the routed top |
-| SLVT share of cells | <= 28% | slice 0.2% (36 cells), top 8.2%, all levels 3.0% | same |
+| SLVT share of cells | <= 28% | slice 0.2% (35 cells), top 8.8%, all levels 3.2% | same |
 | Static IR drop | top 2.5%, slice 0.5% per rail | slice 0.25% (VDD), 0.18% (VSS); top 2.27% (VDD, at S3's pins), 2.28% (VSS, at S2's) | sign-off `ir`, both levels |
-| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.5 ps and 40.1 ps; top 29.3 ps and 33.8 ps (clk, SS); 1.7 ps on `clk_ctrl` against 100 | sign-off `clocks`, both levels |
-| Data slew and load, every corner | Liberty limits (320 ps) | slice met; top met, worst 313.0 ps at SS | sign-off `electrical`, both levels |
-| Routing and layout, top | 0 | router 0 markers, no open or short, LVS clean, DRC 0 judged markers on the deck's 111 drawn windows of 551; a second draw (`--seed 2`): 2 M2.W.1 markers at the north edge, open | sign-off `routing`, `lvs`, `drc` |
+| Clock slew at TT, port-register skew | 60 ps, 50 ps (func) | slice 24.5 ps and 40.1 ps; top 24.4 ps and 22.7 ps (clk, SS); 3.7 ps on `clk_ctrl` against 100 | sign-off `clocks`, both levels |
+| Data slew and load, every corner | Liberty limits (320 ps) | slice met; top met, worst 314.0 ps and 17.78 fF at SS | sign-off `electrical`, both levels |
+| Routing and layout, top | 0 | router 0 markers, no open or short, LVS clean, DRC 0 judged markers on the deck's default draw of windows; a second draw (`--seed 2`) on the same files also passed (`runs/clean_run.rst`) | sign-off `routing`, `lvs`, `drc` |
 | Cells, slice | planned 22,000 (ceiling 44,000) | 13,662 at synthesis, 15,293 placed | sign-off `size` |
-| Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 4,502 flops in six scan chains | sign-off `size` |
+| Cells, top's own logic | planned 17,000 (ceiling 34,000) | 29,492 at synthesis, 32,613 placed, 4,502 flops in six scan chains | sign-off `size` |
 | Function | bench passes, mutants caught | 9 runs pass, and on both levels' netlists; mutants: top 96.7% of all and 100% of control; coverage 100% of lines, 99.5% of branches at the top | sign-off bench, gatesim, mutants and coverage |
 | Scan | every chain shifts, <= 1,000 flops a chain | 22 chains shift through the final netlists | `make scan-shift` |
 | Four-state reset | no control output unknown | 15 of 15 known in RTL and final netlists | `make reset-xcheck reset-xcheck-netlist` |
-| Flat timing, every crossing and port | slack >= 0 in func and shift at SS and FF | met in all four; worst hold +5.4 ps (scan ports, shift FF), worst setup +8.2 ps (AXI4 ports, func SS) | `make flat-timing` |
+| Flat timing, every crossing and port | slack >= 0 in func and shift at SS and FF | met in all four; worst setup +11.4 ps (AXI4 ports, func SS), worst hold +14.0 ps (S1 to spine, FF) | `make flat-timing` |
 
 ## Status
 
@@ -87,25 +84,30 @@ Closed since, in a clean build (`runs/clean_run.rst`): the slice's pin order. Th
 changed from run to run. They are sorted by name now (028900d), and the slice built on that order from an empty
 `build/` is signed off (`SIGNOFF PASS vpu_slice: 28 passed`, and 29 with `--release`, where the lock is compared).
 
-Open: the top's rebuild. A second DRC draw (`signoff run --only drc --seed 2`) on the signed-off top found 2
-judged M2.W.1 markers where the top rows' VSS rail lies on the die's north edge and pdngen trims it to 9 nm. The
-floorplan now leaves out the rows along the north edge (18ad3be). The top is being built again on that
-floorplan and the current slice in the clean build, which found two more faults, each fixed in the flow:
+Closed in the clean build (`runs/clean_run.rst`): the north edge fault. A second DRC draw
+(`signoff run --only drc --seed 2`) on the earlier top had found 2 judged M2.W.1 markers where the top rows' VSS
+rail lay on the die's north edge; the floorplan now leaves out the rows along that edge (18ad3be), and the same
+draw on the rebuilt top passed 3 of 3. The rebuild found two more faults, each fixed in the flow:
 
 - The top's last repair pass at global route stopped at -18.5 ps of setup on the sequencer's issue path, which
   crosses about 55 um three times between the sequencer's registers west of the spine and its logic in the
   spine, on a launching clock 76 ps later than the capturing one (44 ps of it below the tree's root). The pass
-  was held to sizing, pin swaps and buffering. It now uses every move but buffer removal in two calls
-  (2225649), which gave +9.7 ps at global route with no overflow. Routing then reached 0 markers on its own,
-  and the ECO ended at +5.1 ps of setup at SS.
-- The top's sign-off in that build failed one item: hold at FF by 0.045 ps on a scan path from
-  `u_dma.pack_low_q[20]_reg`, whose cells were all RVT already. The ECO's hold passes now swap such a path's
-  launching flop one flavour slower when it is on no path within 15 ps of setup (1a52f25). Run in a scratch
-  folder on the build's slew buffer database, the new passes gave +2.1 ps of hold at FF and kept +5.1 ps of
-  setup at SS. The build is to go on from its slew buffer stage with this ECO.
+  was held to sizing, pin swaps and buffering; it now uses every move but buffer removal in two calls
+  (2225649), which gives +9.7 ps at global route with no overflow.
+- Hold at FF missed by 0.045 ps on a scan path from `u_dma.pack_low_q[20]_reg`, whose cells were all RVT
+  already. The ECO's hold passes now swap such a path's launching flop one flavour slower when it is on no path
+  within 15 ps of setup (1a52f25): +2.1 ps.
 
-`make -j 2 signoff` in the build's folder goes on from its last finished stage, and the top's figures above are
-replaced when its sign-off passes.
+With both, the release run at 6394e26 (`runs/release_run.rst`) built both levels from an empty `build/` and
+signed them off in one `make -j 2 signoff`. `signoff/pending` is empty.
+
+Known for the top's next pass: timing-driven global placement gives the real nets about the same weight, since 13
+input ports that load nothing before scan stitching (unused address bits and IDs, and `scan_in`) hold the far end
+of the placer's weight ramp at -800 ps. A false path from those ports during global placement alone gave +28.1 ps
+after placement and +21.4 ps at global route, against +17.4 and +9.7 ps, in a scratch run (`runs/clean_run.rst`,
+Timing-driven placement). It changes the top's placement and every stage after it, so it is not in the released
+flow. The top's margins stay thin until then: +5.1 ps of setup on the sequencer's issue path and +2.1 ps of hold at
+FF at the command queue macro's write data.
 
 Mutants that survive because no port stimulus can show them: top 17 (one bank macro written on the falling
 edge: the same write half a cycle early, seen only by a read of the same row at that edge, which the hazard check
@@ -114,7 +116,11 @@ result register not clocked during reset, reloaded before any use) and slice 92 
 by the issue order).
 
 Hand-off: `make latency`, `make bus-plan`, `make handoff` and `make pin-map` run on the final databases, and
-`make signoff` runs them after the own checks. Release 1.0 is not declared: it waits for the top's sign-off in the clean build.
+`make signoff` runs them after the own checks; they passed in the release run.
+
+Release 1.0 is declared on the release run's files, commit 6394e26: both levels `SIGNOFF PASS`, the own checks
+and the hand-off targets passing, with the figures of the targets table. `signoff run --release` on that build's
+databases gave `SIGNOFF PASS` at both levels, with nothing open (`runs/release_run.rst`).
 
 ## RTL freeze
 

@@ -9,7 +9,9 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bus plan*.
 
 Both levels are signed off in ``release_1_1``, the build of release 1.1 at commit 1e2c2ab, by a whole sign-off
-run of each (``runs/release_1_1.rst``). The figures below come from that build unless another is named. Release
+run of each (``runs/release_1_1.rst``). A ``make -j 2 signoff`` from a clean checkout of 1e2c2ab
+(``release_1_1_clean``) gave the same sign-off figures at both levels. The figures below come from those builds
+unless another is named. Release
 1.0 (``release_run``, commit 6394e26) has the same outline, pins, grid and interface.
 
 Outline and notch
@@ -421,5 +423,5 @@ Each row names the run that gave the figure. A row is replaced when a later run 
 
 Both levels are signed off by whole runs in ``release_1_1``: the top with setup +25.0 ps at SS and hold +10.7 ps
 at SS and +6.2 ps at FF, the slice with setup +5.4 ps at SS and hold +5.4 ps at FF. Flat timing met at every
-crossing and port in both modes at SS and FF in the own checks of the same build. The single ``make -j 2
-signoff`` from a clean checkout of 1e2c2ab has not been run (README, Status).
+crossing and port in both modes at SS and FF in the own checks of the same build. The ``make -j 2 signoff`` from
+a clean checkout of 1e2c2ab (``release_1_1_clean``) ended with the same verdicts and figures.

@@ -136,18 +136,22 @@ SS. The setup pass then ended at +17.4 ps instead of +20.8 ps, on a staging buff
 
 The ECO's setup pass runs the router's own checker (``drt::check_drc``) on the routed database and again after
 its swaps, and stops if the two sets differ. In release 1.0 it counted 470 markers, while the detailed router
-ended at 0 and sign-off's ``routing`` check passed. In release 1.1 it counted 621 at the top and 246 in the slice,
-the same before and after. The first lines of the top's report (``build/bluster_vpu/reports/eco_drc_routed.rpt``)::
+ended at 0 and sign-off's ``routing`` check passed. In release 1.1's final build it counted 565 at the top and
+246 in the slice, the same before and after, and the clean run (below) gave the same two reports byte for byte.
+The build at 7241fe8, before the top was built again from global route, had counted 621 at the top, the
+figure that this record first gave. The first lines of the top's report
+(``build/bluster_vpu/reports/eco_drc_routed.rpt``)::
 
+    violation type: Lef58EolKeepOut
+        srcs: net:net5052
+        bbox = (7.9920, 0.7430) - (7.9920, 0.7630) on Layer M3
     violation type: Corner Spacing
-        srcs: net:_22594_ net:_25220_
-        bbox = (2.4350, 3.9780) - (2.4430, 3.9960) on Layer M2
-    violation type: Corner Spacing
-        srcs: net:_26617_ net:m_axi_araddr[21]
-        bbox = (5.1350, 3.9780) - (5.1430, 3.9960) on Layer M2
+        srcs: net:_01735_ net:_19013_
+        bbox = (7.9740, 39.0050) - (7.9920, 39.0190) on Layer M3
 
-What they are, counted over both reports against the routing database's GCell grid (0.57 um at both levels,
-``GCELLGRID X 0 DO 500 STEP 570`` at the top):
+What they are, counted over both reports of the final build against the routing database's GCell grid (0.57 um
+at both levels, ``GCELLGRID X 0 DO 500 STEP 570`` at the top), the distance taken from the marker's box to the
+nearest line in x or y:
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +162,17 @@ What they are, counted over both reports against the routing database's GCell gr
      - Two nets
      - Distance of the marker to the nearest GCell line
    * - top
-     - 621 (412 EOL keep-out, 99 metal spacing, 73 EOL spacing, 30 corner spacing, 7 minimum width)
-     - 584
-     - 37, each within 20 nm of a GCell line
+     - 565 (374 EOL keep-out, 87 metal spacing, 64 EOL spacing, 31 corner spacing, 9 minimum width)
+     - 526
+     - 39, each within 11 nm of a GCell line
      - median 12 nm, at most 42 nm
    * - slice
      - 246 (161, 40, 29, 10, 6)
      - 230
-     - 16, each within 20 nm of a GCell line
+     - 16, each within 11 nm of a GCell line
      - median 12 nm, at most 42 nm
 
-Points spread evenly over the grid would lie a median of about 70 nm from the nearest line, and none of the 867
+Points spread evenly over the grid would lie a median of about 70 nm from the nearest line, and none of the 811
 markers lies further than 42 nm, so every one sits on a tile edge of the checker. Most have a bounding box 8 nm
 wide or of zero height, on one net's own shapes. Run on the slice's routed database with its check box moved by
 half a GCell (``drt::check_drc -box``), the checker gave the same 90 markers inside the box as over the whole
@@ -222,8 +226,7 @@ renewed (``signoff run signoff/vpu_slice.toml --record``). The top was then buil
 same folder at each of the three fixes above (06b8d26 and 7241fe8 for the ECO, 6203d6b for the port budgets),
 each stage rebuilt only where its inputs' content had changed: the slice's stages after its ECO gave the same
 databases each time, and the top was built again from global route for 6203d6b. The sign-off record was
-written from that build (1e2c2ab). A single ``make -j 2 signoff`` from a clean checkout of 1e2c2ab has not been
-run.
+written from that build (1e2c2ab). The clean run of 1e2c2ab (below) gave the same final databases.
 
 Top stages of the final build: global route with no overflow (438,597 um), the repair passes ending at +18.0 ps
 of setup at SS, hold read as sign-off reads it at least +9.2 ps at FF; detailed route 13,518, 1,814, 1,129, 47,
@@ -332,3 +335,33 @@ Release runs
 On the same build, ``signoff run signoff/vpu_slice.toml --release`` gave ``SIGNOFF PASS vpu_slice: 29 passed``
 and ``signoff run signoff/bluster_vpu.toml --release`` gave ``SIGNOFF PASS bluster_vpu: 30 passed``, with the
 locked limits compared at both levels. ``signoff/pending`` is empty.
+
+Clean run
+---------
+
+A clone of 1e2c2ab with no ``build/`` ran ``make -j 2 signoff`` (the flow's 8 threads and ``signoff`` on 6
+cores, the Makefile's defaults) on the 15-core machine, with the locked limits beside the clone. It ran without
+a stop from synthesis to the hand-off targets and ended with ``make rc=0`` in 101 minutes (``real
+101m31.764s``): the slice's final database after 15 minutes, the top's global route after 25, its detailed route
+in 25 minutes more, the slew buffer, ECO and final stages in 21, the top's sign-off run in 20 and the own checks
+and hand-off in 9.
+
+::
+
+    SIGNOFF PASS vpu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bluster_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs compared the locked limits and the record (``record`` 18 of 18 items in the slice, 19 of 19 at the
+top). The final databases (``6_final.odb``) and netlists (``6_final.v``) of both levels are byte for byte those
+of the build above, and so are the sign-off figures: top setup +25.0 ps at SS, hold +6.2 ps at FF and +10.7 ps
+at SS, port-register skew 37.0 ps, clock slew 24.3 ps, IR drop 2.29%, 32,368 cells, 382,066 um, 220.9 mW; slice
+setup +5.4 ps, hold +5.4 ps at FF, clock slew 50.2 ps. The stages repeated their figures on the way: the top's
+global route +28.5 ps after the first repair and +18.0 ps after the passes, the ECO from -6.0 to +25.0 ps in 33
+swaps and 1 hold swap. The own checks and the hand-off printed the lines listed above (SLVT 7.6% and 2.7%,
+channels 10.800 and 10.044 um, 26 chains shift, 15 outputs known, flat timing met in all four cases with worst
+setup +27.6 ps and worst hold +8.8 ps, latency 11, 13 and 13 cycles, 16 crossings and 16,438 stations, 639 pins,
+25 hand-off files); the bus plan table it wrote is the one committed at 07bb6d3.
+
+On that build, ``signoff run signoff/vpu_slice.toml --release`` gave ``SIGNOFF PASS vpu_slice: 29 passed`` and
+``signoff run signoff/bluster_vpu.toml --release`` gave ``SIGNOFF PASS bluster_vpu: 30 passed``, each in a
+folder of its own.

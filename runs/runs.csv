@@ -125,3 +125,9 @@ release_1_1,vpu_slice,signoff (PASS: 29 passed; record compared),5.4,,5.4,,0,
 release_1_1,bluster_vpu,signoff --record (FAIL: levels; the slice's GDS written again after its last sign-off),25.0,,6.2,,0,
 release_1_1,bluster_vpu,signoff --record (PASS: 29 passed),25.0,,6.2,,0,
 release_1_1,bluster_vpu,signoff --release (PASS: 30 passed),25.0,,6.2,,0,
+release_1_1_clean,bluster_vpu,grt repair passes (clean checkout of 1e2c2ab),18.0,0.0,9.2,0,,
+release_1_1_clean,bluster_vpu,eco (33 setup swaps; 1 hold swap),25.0,0.0,6.2,,0,
+release_1_1_clean,vpu_slice,signoff (PASS: 29 passed; record compared),5.4,,5.4,,0,
+release_1_1_clean,bluster_vpu,signoff (PASS: 30 passed; record compared; make -j 2 signoff 101 min),25.0,,6.2,,0,
+release_1_1_clean,vpu_slice,signoff --release (PASS: 29 passed),5.4,,5.4,,0,
+release_1_1_clean,bluster_vpu,signoff --release (PASS: 30 passed),25.0,,6.2,,0,

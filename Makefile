@@ -60,13 +60,15 @@ build/%/3_pdn.odb: build/%/3_pdn.hash
 	BLOCK=$* $(OPENROAD) flow/lib/pdn.tcl > $(@D)/3_pdn.log 2>&1 || (tail -20 $(@D)/3_pdn.log; exit 1)
 
 # PLACEMENT
-build/%/4_place.hash: build/%/3_pdn.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/port_buffers.tcl $(OPEN) \
+build/%/4_place.hash: build/%/3_pdn.odb flow/lib/place.tcl flow/lib/place_repair.tcl flow/lib/spares.tcl flow/lib/feedthroughs.tcl \
+		flow/lib/scan_stitch.tcl flow/lib/port_buffers.tcl $(OPEN) \
 		flow/%/setup.tcl constraints/%.func.sdc FORCE
 	@flow/lib/stamp.sh $@ PLACEMENT $(filter-out FORCE,$^)
 
 build/%/4_place.odb: build/%/4_place.hash
 	BLOCK=$* $(OPENROAD) flow/lib/place.tcl > $(@D)/4_place.log 2>&1 || (tail -20 $(@D)/4_place.log; exit 1)
-	@grep -E "^(Design area|worst slack|tns)" $(@D)/4_place.log
+	BLOCK=$* $(OPENROAD) flow/lib/place_repair.tcl > $(@D)/4_place_repair.log 2>&1 || (tail -20 $(@D)/4_place_repair.log; exit 1)
+	@grep -E "^(Design area|worst slack|tns)" $(@D)/4_place_repair.log
 
 # CLOCK TREE
 build/%/5_cts.hash: build/%/4_place.odb flow/lib/cts.tcl flow/lib/clock_balance.tcl $(OPEN) flow/%/setup.tcl \
@@ -250,7 +252,7 @@ signoff-top: final-top signoff-slice
 
 signoff: signoff-top
 	$(MAKE) own-checks
-	$(MAKE) latency bus-plan handoff pin-map
+	$(MAKE) latency bus-plan handoff pin-map spares
 
 # PICTURES
 # Committed under runs/; the boxes come from the database and klayout draws them.

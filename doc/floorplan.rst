@@ -147,6 +147,13 @@ uncertainty is taken from each figure in the last column. The budgets close at t
   550. The spine then has 420 for its wire and the register's setup.
 - S0, S1 and S2 reach the spine directly from their front edges, with the same figures and more margin.
 
+Each feedthrough is one buffer between its two pins. The placer sees two equal two-pin nets and may leave the
+buffer anywhere between the pins: in release 1.1 ``ft_res_in[0]``'s buffer stood at the front edge, 74 um from
+its input pin, so the budget's ``BUFx2`` driver carried the whole wire (23.5 fF, 192 ps of slew) and the path
+had +5.4 ps at SS. After global placement each feedthrough buffer moves to the first free point inward from its
+input pin (for a back-edge input, the column between the banks) and becomes a ``BUFx4f``
+(``flow/lib/feedthroughs.tcl``).
+
 Top outline
 -----------
 
@@ -344,6 +351,7 @@ Every flop is mapped to ``DFFHQN`` in synthesis and swapped for the ``SDFH`` of 
 placement, with ``SE`` on ``scan_en``. After global placement the flops are cut into equal bands by height, one
 chain a band (four in the slice, six at the top), and each band is walked in 5 um columns of alternating direction.
 The tie cells that drove ``scan_out`` in the RTL are removed. ``SDFH`` has only ``QN``, so each chain inverts at every flop.
+The spare flops (*Spare cells*, ``doc/spares.rst``) are placed before stitching and are chained like the others.
 
 Until the chains are stitched, the scan inputs load nothing, and neither do the top's ``s_axil_araddr[1:0]``,
 ``s_axil_awaddr[1:0]``, ``m_axi_bid``, ``m_axi_rid`` and ``m_axi_rlast``, which the logic ignores. The timer gives
@@ -399,12 +407,14 @@ tree builder balances their registers against the ungated ones.
   net: in the third pass a reset flop in the S2 to S3 channel hung on a level-5 buffer 85 um away and had 74.4 ps
   of slew at TT. In the fourth pass this took 19 registers on 5 buffers (that flop and DMA pack registers beside
   the staging buffers).
+- The slice runs the same sink balance. In release 1.1 its tree builder left ``ctl[7]_reg`` as a cluster of one,
+  straight on a level-2 net that ran 39 um on to two leaf clusters and two memory clock buffers west of the banks,
+  and that pin had 50.2 ps of slew at TT and was clocked 30 ps before the mean at SS (``runs/release_1_2.rst``).
 - The SDC is read again once the tree is built, so that port budgets count from the registers' mean arrival.
-  The SDC picks the register nearest the mean as the reference from the arrivals at the moment it is read. From
-  the repair passes at global route on, the top reads it again once the parasitics are in, as sign-off does: read
-  before them, it took a register 13 ps later at FF than sign-off's, and the first build of release 1.1 met hold
-  at ``scan_in[1]`` in the flow and missed it by 5.3 ps at sign-off (``runs/release_1_1.rst``). The clock tree
-  stage and the slice still read it before the parasitics.
+  The SDC picks the register nearest the mean as the reference from the arrivals at the moment it is read, so
+  from the clock tree stage on both levels read it once the parasitics are in, as sign-off does. Read before
+  them, the top took a register 13 ps later at FF than sign-off's, and the first build of release 1.1 met hold at
+  ``scan_in[1]`` in the flow and missed it by 5.3 ps at sign-off (``runs/release_1_1.rst``).
 
 Hold is repaired with a margin of 10 ps at SS and FF. Most slice hold buffers sit on ``wr_in``, which runs to the
 bank write pins with no register and a minimum input delay of 0, against the banks' 50 ps hold time. A larger
@@ -499,7 +509,8 @@ sections up to that stage count.
    * - ``make synth-slice``, ``make synth-top``
      - synthesis at 1000 ps, flops mapped to ``DFFHQN``, cells counted in ``reports/synth_stat.txt``
    * - ``make place-slice``, ``make place-top``
-     - floorplan, scan swap, power grid, global placement, scan stitching, repair, detailed placement
+     - floorplan, scan swap, power grid, global placement, spare cells, feedthrough buffers (slice), scan
+       stitching, repair, detailed placement
    * - ``make cts-slice``, ``make cts-top``
      - clock tree, memory clock pins, repair of setup and hold with propagated clocks
    * - ``make route-slice``, ``make route-top``

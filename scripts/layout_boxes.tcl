@@ -20,6 +20,14 @@ foreach inst [$block getInsts] {
     set kind [expr {[string match "fake*" [$master getName]] ? "macro" : "block"}]
   } elseif {[$master isFiller] || [string match "*TAP*" [$master getName]]} {
     continue
+  } elseif {[string match "spare_*" [$inst getName]]} {
+    # Drawn 0.5 um larger on each side, so that a group shows at the picture's scale
+    set rect [$inst getBBox]
+    set grow [expr {$scale / 2}]
+    puts $out [format "spare %.3f %.3f %.3f %.3f" [expr {([$rect xMin] - $grow) / double($scale)}] \
+      [expr {([$rect yMin] - $grow) / double($scale)}] [expr {([$rect xMax] + $grow) / double($scale)}] \
+      [expr {([$rect yMax] + $grow) / double($scale)}]]
+    continue
   } elseif {[string match "*DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
     set kind flop
   } elseif {[string match "*BUF*" [$master getName]] || [string match "*INV*" [$master getName]]} {

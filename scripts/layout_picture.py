@@ -11,7 +11,7 @@ boxes_file, png = sys.argv[1], sys.argv[2]
 # Drawn in this order, each with its fill colour.
 kinds = {
   "die": 0x202020, "blockage": 0x603030, "block": 0x304060, "macro": 0x9090a0,
-  "cell": 0x2e8b57, "buffer": 0xd0a020, "flop": 0x4080ff, "pin": 0xff4040,
+  "cell": 0x2e8b57, "buffer": 0xd0a020, "flop": 0x4080ff, "spare": 0xff40ff, "pin": 0xff4040,
 }
 
 layout = db.Layout()

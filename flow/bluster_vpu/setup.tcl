@@ -32,6 +32,13 @@ set place_density 0.62
 set place_modes {-timing_driven}
 set cell_padding 1      ;# sites
 set setup_margin 20     ;# ps
+# Spare cells (flow/lib/spares.tcl), 40 um from any register and clear of the channels between slices
+set spare_pitch 34      ;# um
+set spare_reach 40      ;# um
+set spare_clearance 6.0 ;# um from macros and slices
+set spare_edge 4.0      ;# um from the die edge
+set spare_control {u_seq.* u_cmd_queue.* u_regs.* u_dma.*}
+set spare_control_flops 150
 # In the third pass timing repair left a BUFx24 driving 84 loads over 10 x 20 um (a select of the command queue's
 # second entry). Routed, its wire delay was 103 ps and its far loads had 345 ps of slew against 320: the worst setup
 # path of the routed top ran through it, and it was the only net over its slew limit. 52 nets had more than 64.
@@ -72,10 +79,8 @@ if {[info exists corners]} {
 # hold repair needed 3,590 BUFx2 or 1,748 HB4xp67.
 set hold_cells {HB*_ASAP7_75t_R}
 set route_adjustments {M2-M7 0.25}
-# From the repair passes at global route on, the SDC is read again once the parasitics are in, so that its port
-# delays take the reference register that sign-off takes (flow/lib/repair.tcl, PORT BUDGETS). The slice keeps
-# the reading of release 1.0 in this release: it was signed off with it (hold +5.4 ps at FF), and turning it on
-# there would rebuild the slice and the top.
+# From the clock tree on, the SDC is read again once the parasitics are in, so that its port delays take the
+# reference register that sign-off takes (flow/lib/repair.tcl, PORT BUDGETS).
 set port_reference_with_parasitics 1
 set block_gds {build/vpu_slice/6_final.gds}
 

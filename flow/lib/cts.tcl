@@ -138,7 +138,11 @@ if {[info exists memory_clock_masters]} {
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree exists, so the SDC is read again.
+# Where a block sets port_reference_with_parasitics, it is read with the parasitics in (flow/lib/repair.tcl).
 set ::clock_tree_built 1
+if {[info exists port_reference_with_parasitics]} {
+  estimate_parasitics -placement
+}
 read_flow_constraints
 estimate_parasitics -placement
 

@@ -13,6 +13,11 @@ set_dont_use [get_lib_cells $dont_use]
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Read again with the parasitics in, so that the port delays take sign-off's reference (flow/lib/repair.tcl).
+if {[info exists port_reference_with_parasitics]} {
+  read_flow_constraints
+  estimate_parasitics -global_routing
+}
 report_slack
 
 # REPAIR

@@ -31,29 +31,19 @@ if {[llength $unloaded] > 0} {
   unset_path_exceptions -from $unloaded
 }
 
+# SPARES AND FEEDTHROUGHS
+# The spare flops go in ahead of scan stitching, which chains them with the others.
+source flow/lib/spares.tcl
+if {[info exists feedthrough_buffer]} {
+  source flow/lib/feedthroughs.tcl
+}
+
 # SCAN CHAINS
 source flow/lib/scan_stitch.tcl
 source flow/lib/port_buffers.tcl
 check_constraints
 
-# REPAIR
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-
-# DETAILED PLACEMENT
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 20 -format end > $build_dir/reports/place_endpoints.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/place_paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/place_electrical.rpt
-
-write_db $build_dir/4_place.odb
+# The cells added since global placement are repaired in a session of their own (flow/lib/place_repair.tcl). In
+# the first run of release 1.2 repair_design in this session left the spare flops' long scan nets at the top
+# unbuffered (589 ps of slew at the chain ends), and a new session on the same database buffered them.
+write_db $build_dir/4_1_global.odb

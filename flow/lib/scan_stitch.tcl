@@ -23,6 +23,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
 
+  # A chain never ends on a spare flop. At the top the spares in the channels lie up to 170 um from the scan_out
+  # pins, and in the first run of release 1.2 three chains ended there, -6.6 ps at SS after repair. The last
+  # functional flop of the walk goes to the end instead.
+  set last [expr {[llength $walk] - 1}]
+  while {$last > 0 && [string match spare_* [[lindex $walk $last 0] getName]]} {
+    incr last -1
+  }
+  set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
+
   set scan_in [$design findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {

@@ -28,13 +28,32 @@ set place_density 0.62
 set place_modes {-timing_driven -routability_driven}
 set cell_padding 1      ;# sites
 set setup_margin 20     ;# ps
+# A BUFx10 left by repair at placement drove 58 mux selects over the lane field, and routed, its far pins had up
+# to 325 ps of slew at FF against 320 in the first run of release 1.2 (317 ps in release 1.1).
+set max_fanout 40
+set feedthrough_buffer BUFx4f_ASAP7_75t_L   ;# at the input pin (flow/lib/feedthroughs.tcl)
+# Spare cells (flow/lib/spares.tcl), 20 um from any register and clear of the front edge's pin field
+set spare_pitch 15      ;# um
+set spare_reach 20      ;# um
+set spare_clearance 2.0 ;# um from the banks
+set spare_edge 4.0      ;# um from the die edge
+set spare_control {ctl* bank_*}
+set spare_control_flops 25
 
 # CLOCK TREE
 set clock_layers M4-M6
 set hold_margin 10      ;# ps, since hold inside a block reads 4 to 6 ps worse in flat timing
+set clock_balance_gap 20   ;# ps before the registers' mean, about half a leaf buffer's delay at SS
+# From the clock tree on, the SDC is read again once the parasitics are in (flow/lib/repair.tcl, PORT BUDGETS).
+set port_reference_with_parasitics 1
 
 # ROUTING
 # Over the bank columns only M5 and M6 are free, and M6 carries every feedthrough and the first column's
 # pins across the second. Those layers are derated little, since they have no pin access there.
 set route_adjustments {M2-M4 0.15 M5-M6 0.05}
 set block_gds {}
+
+# ECO
+# Release 1.2 asks for +10 ps of setup at SS and +8 ps of hold in the slice.
+set eco_setup_margin 15   ;# ps
+set eco_hold_margin 10    ;# ps

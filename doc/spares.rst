@@ -1,0 +1,103 @@
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a logic fix found after tape-out changes metal only. A group
+holds what a small fix needs: an inverted condition, a missed term in an enable, one more state bit.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - inversion, and the select of the multiplexer
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - a missed term
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - a term with a qualifier
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - a polarity or a compare bit
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a two-input multiplexer with one inverter, since the kit has no multiplexer cell
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 1 each
+     - a split net or a hold fix
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a state bit
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds the group's inputs low
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1 for a change, output open
+
+Logic is in RVT, the flavour of most logic at both levels (73% of the slice's cells and 63% of the top's in
+release 1.1), and the flop in LVT like every other flop.
+
+Placement
+---------
+
+Groups are inserted after global placement and before detailed placement (``flow/lib/spares.tcl``), in three
+steps:
+
+- A regular grid at the level's pitch over the core, keeping points clear of the macros and of the die edge.
+- One group for each 25 control registers in the slice (``ctl`` and the bank selects) and for each 150 at the top
+  (``u_seq``, which holds the hazard check, ``u_cmd_queue``, ``u_regs`` and ``u_dma``), at the centroids of equal
+  runs of the unit's registers along its longer side.
+- A group at the register farthest from every group, repeated until every register lies within the reach less
+  5 um of a group, which covers a group's spread and legalisation.
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - Setting
+     - Slice
+     - Top
+   * - Reach, register to nearest spare of each kind
+     - 20 um
+     - 40 um
+   * - Grid pitch
+     - 15 um
+     - 34 um
+   * - Clearance from macros
+     - 2 um (the banks)
+     - 6 um (the slices and SRAMs), which keeps the grid out of the 10 um channels between slices
+   * - Clearance from the die edge
+     - 4 um (the front edge's pin field)
+     - 4 um
+
+Connections
+-----------
+
+Every input of a logic spare and the flop's ``D`` go to the group's low tie cell, and outputs stay open. The
+logic spares, both tie cells and the tie nets are ``dont_touch``, so that repair and buffer removal leave them. The flop
+is not ``dont_touch``, since the tree builder stops on a ``dont_touch`` flop (ODB-0370).
+
+The spare flop sits on ``clk`` ahead of the tree, so the tree builder clocks and balances it with the ungated
+registers, and it is placed before scan stitching, which chains it with the other flops. A metal-only change that
+uses it therefore finds it clocked and scanned, and the scan shift, ``equiv`` and ``clocks`` checks see an
+ordinary flop. ``SDFH`` has no reset: the design's resets are synchronous, so a spare state bit takes its reset
+from a spare gate ahead of ``D``, like every other register.
+
+Tables and tools
+----------------
+
+``make spares`` writes ``doc/spares_vpu_slice_table.rst`` and ``doc/spares_bluster_vpu_table.rst`` (instance,
+cell, x, y) from each level's final database (``scripts/spares.tcl``), and fails if a register lies farther than
+the level's reach from a spare of any kind. The nearest spares of each kind to an instance or a point:
+
+.. code-block:: sh
+
+   DATABASE=build/bluster_vpu/6_final.odb NAME='u_seq.issue_valid_reg' \
+     openroad -no_init -no_splash -exit scripts/spare_nearest.tcl
+   DATABASE=build/vpu_slice/6_final.odb X=40 Y=20 COUNT=2 \
+     openroad -no_init -no_splash -exit scripts/spare_nearest.tcl
+
+It fails on a name that is not in the database.

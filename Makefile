@@ -146,7 +146,11 @@ $(TOP)/6_3_buffer.hash: $(TOP)/6_2_route.odb flow/lib/eco_buffer.tcl flow/lib/ex
 	@flow/lib/stamp.sh $@ "DETAILED ROUTE" $(filter-out FORCE,$^)
 
 $(TOP)/6_3_buffer.odb: $(TOP)/6_3_buffer.hash
+	rm -f $(@D)/reports/eco_buffer_access.txt
 	BLOCK=bluster_vpu $(OPENROAD) flow/lib/eco_buffer.tcl > $(@D)/6_3_buffer.log 2>&1 \
+	  || { test -s $(@D)/reports/eco_buffer_access.txt && mv $(@D)/6_3_buffer.log $(@D)/6_3_buffer_first.log \
+	       && BLOCK=bluster_vpu ECO_REROUTE=$(@D)/reports/eco_buffer_access.txt $(OPENROAD) flow/lib/eco_buffer.tcl \
+	          > $(@D)/6_3_buffer.log 2>&1; } \
 	  || { tail -20 $(@D)/6_3_buffer.log; rm -f $@; exit 1; }
 	@grep "^eco_buffer: .*\(nets\|markers\)" $(@D)/6_3_buffer.log
 

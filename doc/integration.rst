@@ -272,20 +272,46 @@ so the scratchpad keeps its contents.
      - Flops a chain
    * - 0 to 4
      - top
-     - 751
+     - 755
    * - 5
      - top
-     - 747
-   * - 6 + 4k to 8 + 4k (k = 0 to 3)
+     - 754
+   * - 6 + 4k to 9 + 4k (k = 0 to 3)
      - slice k
-     - 207
-   * - 9 + 4k
-     - slice k
-     - 205
+     - 212
 
-The chains hold 7,806 flops in all. Each scan flop has only an inverting output, and every chain has an odd
-length, so each ``scan_out`` bit gives the inverse of the bit shifted in. Every chain was shifted intact through
-the final netlists by ``make scan-shift``, as recorded in *Own checks on the routed levels*, section "Scan shift".
+The chains hold 7,921 flops in all, the spare flops among them (*Spare cells*, below). Each scan flop has only an
+inverting output, so a chain of odd length (0 to 4) gives at ``scan_out`` the inverse of the bit shifted in, and
+a chain of even length (5 and every slice chain) the bit itself. Every chain was shifted intact through the final
+netlists by ``make scan-shift`` in the own checks of release 1.2 (``runs/release_1_2.rst``).
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for a metal-only change (*Spare cells*, ``doc/spares.rst``): 22 groups
+in the slice and 27 at the top, each of two inverters, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2``,
+``AO22``, ``BUFx2``, ``BUFx4``, a scan flop and a high and a low tie cell. Every register lies within 16.2 um of a
+spare of each kind in the slice and within 37.8 um at the top.
+Their instances and places are listed in ``doc/spares_vpu_slice_table.rst`` and
+``doc/spares_bluster_vpu_table.rst``, and ``scripts/spare_nearest.tcl`` lists the nearest spares of each kind to
+an instance or a point of a level's final database.
+
+A metal-only change on a level's ``6_final.odb`` goes as follows:
+
+- Pick the spares nearest the logic to be changed, and unset ``dont_touch`` on each one used.
+- Take each input that the change needs off the group's ``spare_N_tie_lo`` net and connect it to its new net.
+  Inputs that stay unused keep the low tie. A constant 1 comes from the group's ``spare_N_tiehi``.
+- Connect the spare's output to its loads, taking those loads off their old driver.
+- A spare flop keeps its ``CLK``, ``SE`` and ``SI``, so it stays on the ungated clock and on its chain. Only its
+  ``D`` and ``QN`` change. ``SDFH`` has only ``QN``, so a true output takes a spare inverter.
+- Route the touched nets again incrementally: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
+  touched net, ``global_route -end_incremental``, ``detailed_route``, then extraction, the final report and a new
+  GDS, and sign the level off again.
+
+Such a change may alter every metal and via layer. It must not add, move, resize or remove a cell, nor swap its
+threshold flavour, since each of those changes the base layers: the flow's ECO stage, which swaps flavours, is not
+a metal-only change. Fillers, taps and the power grid stay as they are. A change in the slice changes every copy,
+so the top's integration takes the slice's new views, and the slice's pins must not move.
 
 Port budgets
 ------------

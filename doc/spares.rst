@@ -73,6 +73,36 @@ steps:
      - 4 um (the front edge's pin field)
      - 4 um
 
+Measured
+--------
+
+From the final databases of release 1.2 (``make spares``, ``runs/release_1_2.rst``). Distances are Manhattan,
+between cell centres, from every functional register to the nearest spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups (grid, control, coverage)
+     - Spare cells
+     - Share of cells
+     - Share of cell area
+     - Farthest register from a spare of any kind
+   * - Slice
+     - 22 (15, 3, 4)
+     - 286
+     - 1.83% of 15,634
+     - 1.68% of 1,912.8 um2
+     - 16.2 um (``BUFx2`` and ``NAND2x1``, from ``src_out[57]_reg`` and ``src_out[58]_reg``)
+   * - Top
+     - 27 (12, 8, 7)
+     - 351
+     - 1.07% of 32,726
+     - 0.94% of 4,194.3 um2
+     - 37.8 um (``SDFHx1``, from ``slice_rst_q[3]_reg`` in the channel between S2 and S3)
+
+A kind's count is the number of groups, and twice that for ``INVx2``.
+
 Connections
 -----------
 

@@ -131,3 +131,10 @@ release_1_1_clean,vpu_slice,signoff (PASS: 29 passed; record compared),5.4,,5.4,
 release_1_1_clean,bluster_vpu,signoff (PASS: 30 passed; record compared; make -j 2 signoff 101 min),25.0,,6.2,,0,
 release_1_1_clean,vpu_slice,signoff --release (PASS: 29 passed),5.4,,5.4,,0,
 release_1_1_clean,bluster_vpu,signoff --release (PASS: 30 passed),25.0,,6.2,,0,
+release_1_2,vpu_slice,place,48.1,0.0,,,,2954
+release_1_2,vpu_slice,grt repair,22.6,0.0,10.5,0,,
+release_1_2,vpu_slice,signoff --record (PASS: 28 passed),17.7,,10.3,,0,
+release_1_2,bluster_vpu,place,26.1,0.0,,,,30261
+release_1_2,bluster_vpu,grt repair passes,19.8,0.0,9.4,0,,
+release_1_2,bluster_vpu,final report,26.7,0.0,6.4,,0,
+release_1_2,bluster_vpu,signoff --record (PASS: 29 passed),26.7,,6.4,,0,

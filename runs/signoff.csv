@@ -3,32 +3,32 @@ bluster_vpu,bench_cycles,3912
 bluster_vpu,bench_dot_macs_per_cycle,32
 bluster_vpu,bench_mul_lanes,8
 bluster_vpu,bench_stream_bytes_per_cycle,32
-bluster_vpu,cell_area_um2,4146.16
+bluster_vpu,cell_area_um2,4194.29
 bluster_vpu,core_area_um2,53640.6
 bluster_vpu,die_area_um2,53640.6
 bluster_vpu,dot_rate_margin,0
 bluster_vpu,excepted_endpoints,0
 bluster_vpu,exceptions,3
-bluster_vpu,hold_slack_ns,0.006249
+bluster_vpu,hold_slack_ns,0.006403
 bluster_vpu,period_ns,1
-bluster_vpu,power_mw,220.872
-bluster_vpu,setup_slack_ns,0.025004
+bluster_vpu,power_mw,221.326
+bluster_vpu,setup_slack_ns,0.026671
 bluster_vpu,synth_cells,29492
-bluster_vpu,timed_endpoints,26434
-bluster_vpu,wire_length_um,382066
+bluster_vpu,timed_endpoints,26515
+bluster_vpu,wire_length_um,382486
 vpu_slice,bench_cycles,3912
 vpu_slice,bench_dot_macs_per_cycle,32
 vpu_slice,bench_mul_lanes,8
 vpu_slice,bench_stream_bytes_per_cycle,32
-vpu_slice,cell_area_um2,1857.19
+vpu_slice,cell_area_um2,1912.79
 vpu_slice,core_area_um2,5393.43
 vpu_slice,die_area_um2,5715.36
 vpu_slice,excepted_endpoints,0
 vpu_slice,exceptions,3
-vpu_slice,hold_slack_ns,0.005399
+vpu_slice,hold_slack_ns,0.010287
 vpu_slice,period_ns,1
-vpu_slice,power_mw,44.1884
-vpu_slice,setup_slack_ns,0.005403
+vpu_slice,power_mw,44.2984
+vpu_slice,setup_slack_ns,0.017683
 vpu_slice,synth_cells,13662
-vpu_slice,timed_endpoints,6584
-vpu_slice,wire_length_um,151392
+vpu_slice,timed_endpoints,6650
+vpu_slice,wire_length_um,153643

@@ -131,6 +131,16 @@ foreach inst $added {
 # ROUTING
 # The nets that were split lose their wires, and the incremental route gives both halves new ones with the rest of
 # the design in place.
+if {[info exists ::env(ECO_REROUTE)]} {
+  set channel [open $::env(ECO_REROUTE)]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set inst [$design findInst [file dirname $pin]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    lappend changed $net
+    puts "eco_buffer: [$net getName] at $pin routed again, since its pin had no access point in the last route"
+  }
+  close $channel
+}
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -138,7 +148,25 @@ foreach net $changed {
   }
 }
 global_route -end_incremental
-detailed_route -verbose 1 -output_drc $build_dir/reports/eco_buffer_drc.rpt
+
+# The incremental route can find a pin of a net that it did not touch without an access point (DRT-1231): in the
+# first full run of release 1.2, u_spine.rot_b_pipe[1][4]_reg/SE, 40 um from every new buffer. A second route in
+# the same session then left 49 markers. The pins go to a file instead, the stage stops, and make runs it once
+# more in a new session, in which those nets lose their wires too ahead of the route.
+set log $build_dir/reports/eco_buffer_route.log
+if {[catch {tee -file $log [list detailed_route -verbose 1 -output_drc $build_dir/reports/eco_buffer_drc.rpt]} message]} {
+  set channel [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$message eq "DRT-1231" && [llength $pins] > 0 && ![info exists ::env(ECO_REROUTE)]} {
+    set channel [open $build_dir/reports/eco_buffer_access.txt w]
+    foreach {line pin} $pins {
+      puts $channel $pin
+    }
+    close $channel
+  }
+  error "eco_buffer: detailed_route stopped: $message"
+}
 set channel [open $build_dir/reports/eco_buffer_drc.rpt]
 set markers [llength [regexp -all -inline {violation type} [read $channel]]]
 close $channel

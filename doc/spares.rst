@@ -110,11 +110,16 @@ Every input of a logic spare and the flop's ``D`` go to the group's low tie cell
 logic spares, both tie cells and the tie nets are ``dont_touch``, so that repair and buffer removal leave them. The flop
 is not ``dont_touch``, since the tree builder stops on a ``dont_touch`` flop (ODB-0370).
 
-The spare flop sits on ``clk`` ahead of the tree, so the tree builder clocks and balances it with the ungated
-registers, and it is placed before scan stitching, which chains it with the other flops. A metal-only change that
-uses it therefore finds it clocked and scanned, and the scan shift, ``equiv`` and ``clocks`` checks see an
-ordinary flop. ``SDFH`` has no reset: the design's resets are synchronous, so a spare state bit takes its reset
-from a spare gate ahead of ``D``, like every other register.
+In the slice the spare flop sits on ``clk`` ahead of the tree, so the tree builder clocks and balances it with the
+ungated registers. At the top it is taken off ``clk`` for the tree builder and hung, once the tree is built, on the
+leaf net of its nearest register of the ungated tree (``flow/bluster_vpu/clock.tcl``): the grid's flops east of the
+slices, up to 56 um beyond the last register, had widened the builder's sink region and moved every branch point,
+which left the AXI4 address registers 47 ps late (``runs/release_1_2.rst``). A spare flop more than 30 um from its
+leaf's driver gets a ``BUFx4`` of its own, as any distant register does. Either way the flop is placed before scan
+stitching, which chains it with the other flops. A metal-only change that uses it therefore finds it clocked and
+scanned, and the scan shift, ``equiv`` and ``clocks`` checks see an ordinary flop. ``SDFH`` has no reset: the
+design's resets are synchronous, so a spare state bit takes its reset from a spare gate ahead of ``D``, like every
+other register.
 
 Tables and tools
 ----------------

@@ -3,19 +3,19 @@ bluster_vpu,bench_cycles,3912
 bluster_vpu,bench_dot_macs_per_cycle,32
 bluster_vpu,bench_mul_lanes,8
 bluster_vpu,bench_stream_bytes_per_cycle,32
-bluster_vpu,cell_area_um2,4194.29
+bluster_vpu,cell_area_um2,4181.53
 bluster_vpu,core_area_um2,53640.6
 bluster_vpu,die_area_um2,53640.6
 bluster_vpu,dot_rate_margin,0
 bluster_vpu,excepted_endpoints,0
 bluster_vpu,exceptions,3
-bluster_vpu,hold_slack_ns,0.006403
+bluster_vpu,hold_slack_ns,0.006528
 bluster_vpu,period_ns,1
-bluster_vpu,power_mw,221.326
-bluster_vpu,setup_slack_ns,0.026671
+bluster_vpu,power_mw,221.218
+bluster_vpu,setup_slack_ns,0.027905
 bluster_vpu,synth_cells,29492
 bluster_vpu,timed_endpoints,26515
-bluster_vpu,wire_length_um,382486
+bluster_vpu,wire_length_um,383115
 vpu_slice,bench_cycles,3912
 vpu_slice,bench_dot_macs_per_cycle,32
 vpu_slice,bench_mul_lanes,8

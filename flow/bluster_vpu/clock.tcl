@@ -2,12 +2,65 @@
 # The kit estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19.
 set_wire_rc -clock -layer M5
 
+# SPARE FLOPS OFF THE TREE
+# Two spare flops stand on the spare grid at x = 258 um, 56 um east of the last register. On clk they widened the
+# builder's sink region from 148 to 191 um, which moved the root and every branch point east: in the first build of
+# release 1.2 the AXI4 address registers in the south-west corner hung on a level-5 buffer 50 to 75 um east of
+# their leaf buffers, and sat 47 ps after the mean of the port registers at SS (37 ps in release 1.1). The spare
+# flops are taken off clk for the builder and each is hung, once the tree is built, on the leaf net of its nearest
+# register of the ungated tree; the distant-register pass below gives one that lies more than 30 um from that
+# leaf's driver a buffer of its own. Sign-off then read 37.2 ps at SS, and 35.1 ps of clock slew at TT on
+# spare_6_sdfhx1_11, 21 um from its nearest register.
+set design [ord::get_db_block]
+set clock_net [[$design findBTerm clk] getNet]
+set spare_clock_pins {}
+foreach inst [$design getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne $clock_net} {
+    error "spare flop [$inst getName] is not on clk"
+  }
+  $iterm disconnect
+  lappend spare_clock_pins $iterm
+}
+puts "clock: [llength $spare_clock_pins] spare flops off clk for the tree builder"
+
 # TREE
 # Leaf clusters of at most 10 sinks within 20 um: with the builder's own choice (10 sinks, 50 um) 34 leaf pins of
 # the first routed slice had 78 ps of slew at TT against sign-off's 60.
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
+
+# SPARE FLOPS ON THE LEAVES
+# The builder names the leaf buffers of the ungated register tree clkbuf_leaf_N_clk_regs.
+set leaves {}
+foreach inst [$design getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_leaf_*_clk_regs [[$driver getInst] getName]]} {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    lappend leaves [list $leaf $x $y]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "no register on a leaf of the ungated tree"
+}
+foreach iterm $spare_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+    list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
+  }]] 0]
+  lassign $nearest distance net
+  $iterm connect $net
+  puts [format "clock: %s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] [$net getName] \
+    [expr {$distance / double([$design getDbUnitsPerMicron])}]]
+}
 
 # DISTANT REGISTERS
 # A register far from the other sinks gets no leaf buffer. In the third pass the builder hung slice_rst_q[3]_reg,

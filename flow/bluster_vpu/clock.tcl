@@ -4,13 +4,13 @@ set_wire_rc -clock -layer M5
 
 # SPARE FLOPS OFF THE TREE
 # Two spare flops stand on the spare grid at x = 258 um, 56 um east of the last register. On clk they widened the
-# builder's sink region from 148 to 191 um, which moved the root and every branch point east: in the first build of
-# release 1.2 the AXI4 address registers in the south-west corner hung on a level-5 buffer 50 to 75 um east of
-# their leaf buffers, and sat 47 ps after the mean of the port registers at SS (37 ps in release 1.1). The spare
-# flops are taken off clk for the builder and each is hung, once the tree is built, on the leaf net of its nearest
-# register of the ungated tree; the distant-register pass below gives one that lies more than 30 um from that
-# leaf's driver a buffer of its own. Sign-off then read 37.2 ps at SS, and 35.1 ps of clock slew at TT on
-# spare_6_sdfhx1_11, 21 um from its nearest register.
+# builder's sink region from x = 2 to 202 um to x = 2 to 259 um, which moved the root and every branch point east:
+# in the first build of release 1.2 the AXI4 address registers in the south-west corner hung on leaf buffers 34
+# to 78 um west of their level-5 buffer, and the port-register skew at SS was 47 ps (37 ps in release 1.1). The
+# spare flops are taken off clk for the builder and each is hung, once the tree is built, on the leaf net of its
+# nearest register of the ungated tree; the distant-register pass below gives one that lies more than 30 um from
+# that leaf's driver a buffer of its own. Sign-off then read 37.2 ps of port-register skew at SS, and 35.1 ps of
+# clock slew at TT on spare_6_sdfhx1_11, 21 um from its nearest register.
 set design [ord::get_db_block]
 set clock_net [[$design findBTerm clk] getNet]
 set spare_clock_pins {}

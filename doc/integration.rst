@@ -8,11 +8,10 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bluster-VPU interface*, and the crossings between the slices and the spine inside the block are described in
 *Bus plan*.
 
-Both levels are signed off in ``release_1_1``, the build of release 1.1 at commit 1e2c2ab, by a whole sign-off
-run of each (``runs/release_1_1.rst``). A ``make -j 2 signoff`` from a clean checkout of 1e2c2ab
-(``release_1_1_clean``) gave the same sign-off figures at both levels. The figures below come from those builds
-unless another is named. Release
-1.0 (``release_run``, commit 6394e26) has the same outline, pins, grid and interface.
+Both levels are signed off in ``release_1_2_clean``, a ``make -j 2 signoff`` of release 1.2 from a clean
+checkout of commit bad9ffa, by a whole sign-off run of each (``runs/release_1_2.rst``). The figures below come
+from that build unless another run is named. Releases 1.0 (``release_run``, 6394e26) and 1.1
+(``release_1_1_clean``, 1e2c2ab) have the same outline, pins, grid and interface.
 
 Outline and notch
 -----------------
@@ -52,7 +51,7 @@ Pins
 
 Every signal pin is a single rectangle drawn inward from the outline, 0.024 um wide and 0.256 um long, on M4
 for pins on a vertical edge and M5 for pins on a horizontal edge. There are 639 signal pins and no pin on the
-north or east edges. The tables below are generated from the routed top of ``release_1_1`` by
+north or east edges. The tables below are generated from the routed top of ``release_1_2_clean`` by
 ``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/6_final.odb OUTPUT=doc/pin_map_table.rst openroad -exit
 scripts/pin_map.tcl``). The last one gives the supply straps that the bumps land on.
 
@@ -107,7 +106,7 @@ Some outputs are constant by design and some inputs are never read. The inputs m
      - 32-bit registers
 
 These are the entries of the top's sign-off allow list, with which the structure check passed in
-``release_1_1``.
+``release_1_2_clean``.
 
 Power and bumps
 ---------------
@@ -118,12 +117,11 @@ The block has one supply domain, VDD and VSS, with no power switches. The top's 
 top's grid through their M6 straps, so the SoC never connects to a slice directly.
 
 The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD and VSS pads in alternate columns
-22 um apart and in the same rows. A pad
-stands only where it lies wholly on the die over a strap of its own rail, and none stands over the notch. The
-sources are written by ``scripts/bump_sources.tcl`` from the routed top into the ``[power]`` table of the top's
-sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, runs ``top_third_pass``,
-``top_fourth_pass``, ``top_slew_eco``, ``release_run`` and ``release_1_1``): points every 3 um along each of the three straps of the rail under a
-pad.
+22 um apart and in the same rows. A pad stands only where it lies wholly on the die over a strap of its own rail,
+and none stands over the notch. The sources are written by ``scripts/bump_sources.tcl`` from the routed top into the
+``[power]`` table of the top's sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, runs
+``top_third_pass``, ``top_fourth_pass``, ``top_slew_eco``, ``release_run``, ``release_1_1`` and
+``release_1_2_clean``): points every 3 um along each of the three straps of the rail under a pad.
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +161,17 @@ The 3% static drop of the specification is shared as 2.5% for the top and 0.5% i
      - Value
      - Run
    * - Static drop, top
-     - 2.28% (VDD, at S3's supply pins), 2.29% (VSS, at S2's), against 2.5%
-     - ``release_1_1``
+     - 2.28% (VDD, at S3's supply pins), 2.30% (VSS, at S2's), against 2.5%
+     - ``release_1_2_clean``
    * - Static drop, slice
-     - 0.28% (VDD), 0.21% (VSS), against 0.5%
-     - ``release_1_1``
+     - 0.25% (VDD), 0.17% (VSS), against 0.5%
+     - ``release_1_2_clean``
    * - Both levels
-     - 2.57%, against 3%
-     - ``make measure-targets`` in ``release_1_1``
+     - 2.54%, against 3%
+     - ``make measure-targets`` in ``release_1_2_clean``
    * - Power on the workload
-     - 220.9 mW for the engine at TT, 44.19 mW of it in each slice
-     - ``release_1_1``
+     - 221.2 mW for the engine at TT, 44.30 mW of it in each slice
+     - ``release_1_2_clean``
 
 Clocks
 ------
@@ -218,9 +216,9 @@ is timed as a ``clk`` input with 550 ps of input delay.
 
 Port delays in the constraints count from the mean arrival of each clock at the block's registers, not from the
 ``clk`` pin. The Liberty view of the block carries the insertion delay. The flow moves the control clock gate so
-that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 37.0 ps of skew at
-the port registers in func at SS, against 50 ps, 1.8 ps on ``clk_ctrl``, against 100 ps, and 24.3 ps of clock
-slew at TT, against 60 ps (``release_1_1``; 22.7, 3.7 and 24.4 ps in ``release_run``).
+that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 37.2 ps of skew at
+the port registers in func at SS, against 50 ps, 4.0 ps on ``clk_ctrl``, against 100 ps, and 35.1 ps of clock
+slew at TT, against 60 ps (``release_1_2_clean``; 37.0, 1.8 and 24.3 ps in ``release_1_1_clean``).
 
 In shift mode ``clk`` runs at 100 MHz. The clock gate is open while ``scan_en`` is 1, so the control registers
 shift on ``clk`` whatever ``ctrl_clk_en`` does, and no ``clk_ctrl`` is defined.
@@ -425,29 +423,27 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Figure
      - Limit
      - Run
-   * - Slice setup and hold
-     - setup +5.4 ps at SS (the feedthrough budget ``ft_res_in[0]`` to ``ft_res_out[0]``), hold +5.4 ps at FF
-       (``wr_in[0]`` to a bank's ``wmask_in``), the smallest margins of either level
-     - 0 ps
-     - ``release_1_1``
    * - Top hold at FF
-     - +6.2 ps from ``u_slice2/res_out[0]`` into the spine
+     - +6.5 ps from ``u_dma.pack_low_q[98]_reg`` to ``dma_rdata[128]_reg``, the smallest margin of either level
      - 0 ps
-     - ``release_1_1``
+     - ``release_1_2_clean``
    * - Port-register skew, top
-     - 37.0 ps (clk, func, SS)
+     - 37.2 ps (clk, func, SS)
      - 50 ps
-     - ``release_1_1``
-   * - Clock slew, slice
-     - 50.2 ps at TT
+     - ``release_1_2_clean``
+   * - Clock slew, top
+     - 35.1 ps at TT, on ``spare_6_sdfhx1_11``, 21 um from its nearest register
      - 60 ps
-     - ``release_1_1``
+     - ``release_1_2_clean``
+   * - Clock slew at the slice's bank clock pins
+     - about 48 ps at TT, read outside the flow; sign-off's slew check does not count macro pins
+     - 60 ps at register pins
+     - ``release_1_2``
    * - Surviving mutants
      - top 1 of 30, slice 4, each with no port stimulus that can show it (README)
      - every mutant caught
      - sign-off ``mutants``
 
-Both levels are signed off by whole runs in ``release_1_1``: the top with setup +25.0 ps at SS and hold +10.7 ps
-at SS and +6.2 ps at FF, the slice with setup +5.4 ps at SS and hold +5.4 ps at FF. Flat timing met at every
-crossing and port in both modes at SS and FF in the own checks of the same build. The ``make -j 2 signoff`` from
-a clean checkout of 1e2c2ab (``release_1_1_clean``) ended with the same verdicts and figures.
+Both levels are signed off by whole runs in ``release_1_2_clean``: the top with setup +27.9 ps at SS and hold
++11.7 ps at SS and +6.5 ps at FF, the slice with setup +17.7 ps at SS and hold +24.0 ps at SS and +10.3 ps at FF.
+Flat timing met at every crossing and port in both modes at SS and FF in the own checks of the same build.

@@ -97,8 +97,8 @@ between cell centres, from every functional register to the nearest spare of eac
    * - Top
      - 27 (12, 8, 7)
      - 351
-     - 1.07% of 32,726
-     - 0.94% of 4,194.3 um2
+     - 1.08% of 32,632
+     - 0.94% of 4,181.5 um2
      - 37.8 um (``SDFHx1``, from ``slice_rst_q[3]_reg`` in the channel between S2 and S3)
 
 A kind's count is the number of groups, and twice that for ``INVx2``.

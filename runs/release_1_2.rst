@@ -41,9 +41,10 @@ showed in the first runs at the top, both on the spare flops:
 
 Measured by ``make spares`` on the final databases: slice 22 groups (15 on the grid, 3 at control logic, 4 for
 coverage), 286 cells, 1.83% of cells and 1.68% of cell area, every register within 16.2 um of each kind; top 27
-groups (12, 8, 7), 351 cells, 1.07% and 0.94%, within 37.8 um. ``scripts/spares.tcl`` failed as it should with a
-reach of 10 um on the slice (``spares: FAIL a register lies farther than 10 um from a spare``), and
-``scripts/spare_nearest.tcl`` failed on ``u_mul.no_such_reg`` (``spare_nearest: no instance u_mul.no_such_reg``).
+groups (12, 8, 7), 351 cells, 1.07% and 0.94%, within 37.8 um (1.08% of cells after item 5). ``scripts/spares.tcl``
+failed as it should with a reach of 10 um on the slice (``spares: FAIL a register lies farther than 10 um from a
+spare``), and ``scripts/spare_nearest.tcl`` failed on ``u_mul.no_such_reg`` (``spare_nearest: no instance
+u_mul.no_such_reg``).
 
 The top's ECO buffer stage then stopped in its incremental route with ``[ERROR DRT-1231] Pin
 u_spine.rot_b_pipe\[1\]\[4\]_reg/SE does not have access point``, 40 um from every new buffer. A second route in
@@ -127,6 +128,39 @@ Sign-off of the slice: setup +17.7 ps at SS (``opd_b[40]_reg`` to ``res_out[32]_
 ``ft_res_out[0]`` +94.0 ps read outside the flow, hold +10.3 ps at FF (``u_alu.decode[4]_reg`` to
 ``u_alu.decode[8]_reg``) and +24.0 ps at SS in both modes.
 
+5. The top's port-register skew
+-------------------------------
+
+The first full build of this release (``release_1_2``, 0b354d1) read 46.9 ps of port-register skew at SS in func,
+against 50 ps, where release 1.1 had 37.0 ps: ``m_axi_araddr[22]_reg/CLK at 0.497, mean 0.45``. Read outside the
+flow on its routed top at SS, that register hung on leaf buffer ``clkbuf_leaf_435_clk_regs`` at (6.6, 2.2), one
+of 28 leaf buffers at x = 2 to 46 um on the net of ``clkbuf_5_1_0_clk_regs``, which stood at (80.1, 29.2). That
+net carried 44.1 fF at 56.6 ps of slew, and the leaf buffer took 96.5 ps against 38 ps on the other branches::
+
+    28   44.1   56.6   28.4 1365.7 ^ clkbuf_5_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+    10    5.8   24.1   96.5 1462.3 ^ clkbuf_leaf_435_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+In release 1.1 the same corner's level-5 buffer stood at (21, 16) among its leaves, and the tree's root at
+x = 102 um, against 130 um in the first 1.2 build. Cause: the tree builder lays its H-tree over the bounding box
+of its sinks, which ran from x = 2 to 202 um in release 1.1 and from x = 2 to 259 um in the first 1.2 build. The
+extra 57 um are two spare flops of the top's grid at x = 258 um (``spare_9_sdfhx1_11`` and
+``spare_10_sdfhx1_11``), east of every register; four more stand east of x = 202 um.
+
+Fix (``flow/bluster_vpu/clock.tcl``): the top's spare flops are taken off ``clk`` before the tree is built, and
+afterwards each is hung on the leaf net of its nearest register of the ungated tree. The six east of the slices lie
+21 to 67 um from that register; the distant-register pass hangs five of them on three ``BUFx4`` of their own. The
+builder's sink region then ran from x = 2 to 203 um again. At the clock tree stage, read outside the flow with
+placement parasitics at SS, ``m_axi_araddr[22]_reg`` was clocked 1.8 ps after ``ar_addr[9]_reg``, the register
+nearest the mean; on the first build's routed top, read with its extracted parasitics, the two were 51.5 ps apart.
+
+The top alone was built again from the clock tree stage (``release_1_2_spare_clock``, ac5eb24). Sign-off read
+``0.037214 ns (at most 0.05)`` at SS in func, now at ``u_axi.u_w_fifo.entry_q[0][83]_reg``, and 33.2 and 30.5 ps at
+TT and FF. The clock slew at TT rose from 23.4 to 35.1 ps, on ``spare_6_sdfhx1_11``, which hangs on its leaf net 21
+um from its nearest register, under the distant-register pass's 30 um. Setup went from +26.7 to +27.9 ps and hold at
+FF from +6.4 to +6.5 ps. The largest port skew over both modes is now shift's 42.6 ps, against shift's 500 ps limit.
+The global route's repair pass at FF in func ended at -16.6 ps of hold (-1.4 ps in the first build); after routing,
+the ECO stage ended at +6.5 ps. The slice was not rebuilt.
+
 Before and after
 ----------------
 
@@ -138,41 +172,49 @@ Before and after
      - Release 1.2, slice
      - Release 1.1, top
      - Release 1.2, top
+     - Release 1.2, top after item 5
    * - Placement, setup at SS
      - +36.0 ps
      - +48.1 ps
      - +18.0 ps
      - +26.1 ps
+     - +26.1 ps (not rebuilt)
    * - Global route after repair, setup SS / hold FF, overflow
      - +18.8 / +10.2 ps, 0
      - +22.6 / +10.5 ps, 0
      - +18.0 / +9.2 ps, 0
      - +19.8 / +9.4 ps, 0
+     - +20.8 / +9.3 ps, 0
    * - Detailed route markers
      - 0
      - 0
      - 0 after the fix pass
+     - 0
      - 0
    * - Sign-off setup SS; hold FF, SS
      - +5.4; +5.4, +20.0 ps
      - +17.7; +10.3, +24.0 ps
      - +25.0; +6.2, +10.7 ps
      - +26.7; +6.4, +10.2 ps
+     - +27.9; +6.5, +11.7 ps
    * - Clock slew TT; port skew
      - 50.2; 30.2 ps
      - 22.6; 9.4 ps
      - 24.3; 37.0 ps
      - 23.4; 46.9 ps
+     - 35.1; 37.2 ps
    * - IR drop VDD, VSS
      - 0.28, 0.21%
      - 0.25, 0.17%
      - 2.28, 2.29%
+     - 2.28, 2.30%
      - 2.28, 2.30%
    * - Placed cells; wire; power
      - 15,267; 151,392 um; 44.19 mW
      - 15,634; 153,643 um; 44.30 mW
      - 32,368; 382,066 um; 220.9 mW
      - 32,726; 382,486 um; 221.3 mW
+     - 32,632; 383,115 um; 221.2 mW
 
 Own checks and hand-off
 -----------------------
@@ -186,9 +228,43 @@ ports), SLVT 0.1% in the slice, 7.7% at the top and 2.7% over all levels, channe
 pin-map spares`` passed: latency 11, 13 and 13 cycles, 16 crossings with 16,668 stations, 25 hand-off files, 639
 pins on 61 ports, and both spare tables.
 
+After item 5 the same checks ran again on the rebuilt top (``make scan-shift reset-xcheck reset-xcheck-netlist
+flat-timing spares layout``, then, after the top's sign-off, ``make measure-targets latency bus-plan handoff
+pin-map``), and passed: 22 chains shift at the top, 15 of 15 outputs known, flat timing met in all four cases
+(worst setup +30.4 ps and worst hold +8.0 ps, both at the command and response ports, at SS and at FF), SLVT 7.5%
+at the top and 2.7% over all levels, IR drop 2.54% over both levels, latency 11, 13 and 13 cycles, 16,670
+stations, 25 hand-off files, 639 pins on 61 ports, and the top's spares at 351 cells, 1.08% of 32,632 cells and
+0.94% of 4,181.5 um2, every register within 37.8 um of each kind. Its ECO buffer stage routed clean at the first
+attempt (0 markers), so this build did not take the stage's second, new-session route.
+
 Clean run
 ---------
 
-Not done yet. Both levels passed ``signoff run --record`` on the working build (slice: 28 passed; top: 29
-passed), which renewed ``runs/signoff.csv``. The ``make signoff`` from a clean checkout and ``signoff run
---release`` at both levels are still to come.
+A first clean run came before item 5 (``release_1_2_clean_0b354d1``): a clone of 0b354d1 with no ``build/`` ran
+``make -j 2 signoff`` (the flow's 8 threads and ``signoff`` on 6 cores, the Makefile's defaults) on the 15-core
+machine, with the locked limits beside the clone, and ended with ``make rc=0`` in 118 minutes (``real
+117m53.306s``). Both sign-off runs passed with the lock and the record compared (``record`` 18 of 18 items in the
+slice, 19 of 19 at the top), so its figures were those of the first build: top setup +26.7 ps, hold +6.4 ps at FF;
+slice setup +17.7 ps, hold +10.3 ps. Its ECO buffer stage stopped on ``DRT-1231`` at the pin of the first build
+(``u_spine.rot_b_pipe[1][4]_reg/SE``), and the stage's second route, in a new session, ended with 0 markers.
+
+The release's clean run (``release_1_2_clean``) followed the same steps on a clone of bad9ffa and ended with
+``make rc=0`` in 114 minutes (``real 113m55.199s``)::
+
+    SIGNOFF PASS vpu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bluster_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs compared the locked limits and the record (18 of 18 items in the slice, 19 of 19 at the top). The final
+databases and netlists of both levels are byte for byte those of the working build (the slice of 0b354d1 and the
+top of ac5eb24; bad9ffa changed a comment only, and its clock tree database was byte for byte the same), and so
+are the figures: top setup +27.9 ps at SS, hold +6.5 ps at FF and +11.7 ps at SS, port-register skew 37.2 ps at SS,
+clock slew 35.1 ps at TT, IR drop 2.28% and 2.30%, 32,632 cells, 383,115 um, 221.2 mW; slice setup +17.7 ps,
+hold +10.3 ps at FF, clock slew 22.6 ps. The ECO buffer stage routed clean at the first attempt. The own checks
+and the hand-off printed the lines listed above: 26 chains shift, 15 of 15 outputs known after reset on RTL and
+netlists, flat timing met in all four cases, SLVT 7.5% and 2.7%, channels 10.800 and 10.044 um, IR drop 2.54%
+over both levels, latency within bounds for 5 of 5 commands, 16,670 stations, 639 pins, 25 hand-off files, both
+spare tables passed.
+
+On that build, ``signoff run signoff/vpu_slice.toml --release`` gave ``SIGNOFF PASS vpu_slice: 29 passed`` and
+``signoff run signoff/bluster_vpu.toml --release`` gave ``SIGNOFF PASS bluster_vpu: 30 passed``, each in a
+folder of its own.

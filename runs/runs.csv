@@ -138,3 +138,14 @@ release_1_2,bluster_vpu,place,26.1,0.0,,,,30261
 release_1_2,bluster_vpu,grt repair passes,19.8,0.0,9.4,0,,
 release_1_2,bluster_vpu,final report,26.7,0.0,6.4,,0,
 release_1_2,bluster_vpu,signoff --record (PASS: 29 passed),26.7,,6.4,,0,
+release_1_2_clean_0b354d1,vpu_slice,signoff (PASS: 29 passed; record compared; clean checkout of 0b354d1),17.7,,10.3,,0,
+release_1_2_clean_0b354d1,bluster_vpu,signoff (PASS: 30 passed; record compared; make -j 2 signoff 118 min),26.7,,6.4,,0,
+release_1_2_spare_clock,bluster_vpu,cts (spare flops hung on the tree after it is built),18.0,0.0,-8.9,,,
+release_1_2_spare_clock,bluster_vpu,grt repair passes,20.8,0.0,9.3,0,,
+release_1_2_spare_clock,bluster_vpu,final report,27.9,0.0,6.5,,0,
+release_1_2_spare_clock,bluster_vpu,signoff --record (PASS: 29 passed),27.9,,6.5,,0,
+release_1_2_clean,vpu_slice,signoff (PASS: 29 passed; record compared; clean checkout of bad9ffa),17.7,,10.3,,0,
+release_1_2_clean,bluster_vpu,grt repair passes (clean checkout of bad9ffa),20.8,0.0,9.3,0,,
+release_1_2_clean,bluster_vpu,signoff (PASS: 30 passed; record compared; make -j 2 signoff 114 min),27.9,,6.5,,0,
+release_1_2_clean,vpu_slice,signoff --release (PASS: 29 passed),17.7,,10.3,,0,
+release_1_2_clean,bluster_vpu,signoff --release (PASS: 30 passed),27.9,,6.5,,0,

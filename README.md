@@ -23,36 +23,37 @@ run that decided something.
 |---|---|---|
 | 1.0 | 6394e26 | `make -j 2 signoff` from a clean checkout, 91 minutes (`runs/release_run.rst`) |
 | 1.1 | 1e2c2ab | `make -j 2 signoff` from a clean checkout, 101 minutes (`runs/release_1_1.rst`, Clean run) |
-| 1.2 (in work) | see `runs/release_1_2.rst` | signed off at both levels from the working build; the clean-checkout run is still to come |
+| 1.2 | bad9ffa | `make -j 2 signoff` from a clean checkout, 114 minutes (`runs/release_1_2.rst`, Clean run) |
 
-Releases 1.0 and 1.1 were each built with the flow's 8 threads and `signoff` on 6 cores, and gave `SIGNOFF PASS` at both levels with
-the locked limits compared; `signoff run --release` passed at both levels, and the own checks and the hand-off
-passed. Releases 1.1 and 1.2 changed the flow alone: no file under `rtl/`, `macros/`, `tb/` or `model/` changed.
-Release 1.2 adds spare cells at both levels for a metal-only change (`doc/spares.rst`).
+Each release was built with the flow's 8 threads and `signoff` on 6 cores, and gave `SIGNOFF PASS` at both levels
+with the locked limits compared; `signoff run --release` passed at both levels, and the own checks and the
+hand-off passed. Releases 1.1 and 1.2 changed the flow alone: no file under `rtl/`, `macros/`, `tb/` or `model/`
+changed. Release 1.2 adds spare cells at both levels for a metal-only change (`doc/spares.rst`).
 
 ## Targets
 
-Release 1.1 figures come from its clean run `release_1_1_clean` at 1e2c2ab, release 1.2 figures from the working
-build `release_1_2` (`runs/runs.csv`), which has not yet been rebuilt from a clean checkout. Layout figures rest on typical-only SRAM views, so they are estimates.
+Release 1.1 figures come from its clean run `release_1_1_clean` at 1e2c2ab, release 1.2 figures from its clean
+run `release_1_2_clean` at bad9ffa (`runs/runs.csv`). Layout figures rest on typical-only SRAM views, so they are
+estimates.
 
 | Target | Limit | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | >= 0; top >= +20 ps; 1.2: slice >= +10 ps | slice +5.4, top +25.0 ps | slice +17.7, top +26.7 ps |
-| Hold at SS and FF, func and shift, 8 ps | >= +5 ps; 1.2: slice >= +8 ps | slice +5.4 (FF), +20.0 (SS); top +6.2 (FF), +10.7 ps (SS) | slice +10.3 (FF), +24.0 (SS); top +6.4 (FF), +10.2 ps (SS) |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 5% OCV, 30 ps | >= 0; top >= +20 ps; 1.2: slice >= +10 ps | slice +5.4, top +25.0 ps | slice +17.7, top +27.9 ps |
+| Hold at SS and FF, func and shift, 8 ps | >= +5 ps; 1.2: slice >= +8 ps | slice +5.4 (FF), +20.0 (SS); top +6.2 (FF), +10.7 ps (SS) | slice +10.3 (FF), +24.0 (SS); top +6.5 (FF), +11.7 ps (SS) |
 | ALU, MUL and DOT issue to write | <= 12, 14, 14 cycles | 11, 13, 13 | 11, 13, 13 |
 | 1 KiB unaligned ALU stream; int8 DOT | >= 32 B, >= 32 MACs a cycle | 32.0 B, 32.0 MACs | 32.0 B, 32.0 MACs |
 | Die area, top | goal <= 53,641 um2 | 53,641 um2 box, 45,527 um2 outline | same outline, goal passed |
 | Channels between slices | <= 12 um | 10.044, 10.8 um | 10.044, 10.8 um |
-| SLVT share of cells | <= 28% | slice 0.1, top 7.6, all 2.7% | slice 0.1, top 7.7, all 2.7% |
+| SLVT share of cells | <= 28% | slice 0.1, top 7.6, all 2.7% | slice 0.1, top 7.5, all 2.7% |
 | Static IR drop, VDD and VSS | top 2.5%, slice 0.5% | top 2.28, 2.29%; slice 0.28, 0.21% | top 2.28, 2.30%; slice 0.25, 0.17% |
-| Clock slew at TT; port-register skew | 60 ps, 1.2: slice <= 30 ps; 50 ps | slice 50.2, 30.2; top 24.3, 37.0 ps | slice 22.6, 9.4; top 23.4, 46.9 ps |
-| Worst data slew and load, top | 320 ps, 23.04 fF | 312.9 ps, 15.66 fF | 308.6 ps, 19.28 fF |
+| Clock slew at TT; port-register skew | 60 ps, 1.2: slice <= 30 ps; 50 ps | slice 50.2, 30.2; top 24.3, 37.0 ps | slice 22.6, 9.4; top 35.1, 37.2 ps |
+| Worst data slew and load, top | 320 ps, 23.04 fF | 312.9 ps, 15.66 fF | 312.9 ps, 15.79 fF |
 | Routing, LVS, DRC | 0 | 0 at both levels | 0 at both levels |
 | Synthesized cells, buffers and ties aside | <= 1.5 times `cells`: slice 66,000, top 51,000 | slice 12,313, top 25,493 | the same netlists |
-| Placed cells; wire | no bar | 15,267, 32,368; top 382,066 um | 15,634, 32,726; top 382,486 um |
-| Spare cells, share of cells and area; farthest register from each kind | slice 20 um, top 40 um | none | slice 286, 1.83%, 1.68%, 16.2 um; top 351, 1.07%, 0.94%, 37.8 um |
-| Power on the workload (TT) | none set | 220.9 mW | 221.3 mW |
-| Function, scan, reset, flat timing | pass; chains shift; outputs known; slack >= 0 | passed; flat worst setup +27.6, hold +8.8 ps | passed; flat worst setup +10.7, hold +6.4 ps |
+| Placed cells; wire | no bar | 15,267, 32,368; top 382,066 um | 15,634, 32,632; top 383,115 um |
+| Spare cells, share of cells and area; farthest register from each kind | slice 20 um, top 40 um | none | slice 286, 1.83%, 1.68%, 16.2 um; top 351, 1.08%, 0.94%, 37.8 um |
+| Power on the workload (TT) | none set | 220.9 mW | 221.2 mW |
+| Function, scan, reset, flat timing | pass; chains shift; outputs known; slack >= 0 | passed; flat worst setup +27.6, hold +8.8 ps | passed; flat worst setup +30.4, hold +8.0 ps |
 
 ## Status
 
@@ -65,11 +66,13 @@ Closed in release 1.2 (`runs/release_1_2.rst`):
 - The slice's clock slew (50.2 to 22.6 ps): a register that the tree builder left alone on an upper net gets a
   leaf buffer of its own, as at the top.
 - Port budgets: both levels read the SDC again once the parasitics are in, from the clock tree stage on.
+- The top's port-register skew (46.9 to 37.2 ps at SS): its spare flops join the clock tree once it is built, so
+  that the grid's flops east of the slices no longer stretch the tree.
 
 Open:
 
-- The top's port-register skew is 46.9 ps of 50 (37.0 in release 1.1).
-- Release 1.2 is not yet rebuilt from a clean checkout, nor run with `--release`.
+- The top's clock slew at TT is 35.1 ps of 60 (23.4 before the skew fix), at a spare flop 21 um from its nearest register.
+- The slice's bank clock pins see about 48 ps of slew at TT; sign-off's slew check does not count macro pins.
 - The sequencer's cells stay where the placer puts them, mostly west of the spine; a region for them made the
   placer diverge in release 1.0.
 - Mutants that no port stimulus can show: top 17 (a bank written on the falling edge, seen only by a read of the

@@ -283,6 +283,12 @@ the top's own flops, and chains 6 + 4k to 9 + 4k those of slice k. ``scan_mode``
 functional operation, and ``scan_en`` selects shift. While ``scan_mode`` is 1 no memory is read or written,
 so the scratchpad keeps its contents.
 
+Scan loads every register, including the AXI4 link state and the registers on ``clk_ctrl``, so after test the
+SoC must assert ``rst_n``, ``ctrl_rst_n`` and ``m_axi_rst_n``, the last together with L2's reset. To keep the
+scratchpad contents through the end of test, ``rst_n`` must be sampled low at two ``clk`` edges with ``scan_en``
+at 0 before ``scan_mode`` falls. The scratchpad write enables come from registers that the core reset clears, and
+with ``scan_mode`` falling first, whatever those registers hold after shifting is written to the banks.
+
 .. list-table::
    :header-rows: 1
 

@@ -29,8 +29,12 @@ Clocks and resets
        port is reset as well, for example at power-on.
    * - ``scan_en``, ``scan_mode``
      - Test controls. Both must be 0 in functional operation. While ``scan_mode`` is 1 no memory (scratchpad,
-       command queue, staging buffers) is read or written, so the scratchpad keeps its contents. The rest of the
-       engine's state is not defined after ``scan_mode`` has been 1, until the next core reset.
+       command queue, staging buffers) is read or written, so the scratchpad keeps its contents. Scan loads every
+       register, and of the resets only ``m_axi_rst_n`` clears the AXI4 link state and only ``ctrl_rst_n`` clears
+       SCRATCH and ERROR bit 3. After scan the block therefore needs ``rst_n``, ``ctrl_rst_n`` and ``m_axi_rst_n``
+       before functional use, the last with L2 as its row requires. The scratchpad write enables come from
+       registers that the core reset clears. To keep the scratchpad contents, ``rst_n`` must be sampled low at two
+       ``clk`` edges with ``scan_en`` at 0 before ``scan_mode`` falls.
 
 Every reset is sampled by a register at the first edge, so the logic sees it one edge later. We say that a
 domain *is in reset* in every cycle that follows an edge at which its reset input was sampled low. The first cycle
@@ -72,9 +76,9 @@ L2 is not reset with the core, so the AXI4 manager keeps its link state through 
 - The manager counts the R beats, W beats and B responses still owed for every AR and AW that was accepted or
   offered. After the core reset it accepts and discards owed R beats and B responses, and it completes an open
   write burst with beats of WSTRB = 0 and WLAST on the last beat.
-- A W beat offered before the core reset keeps its strobes until its handshake. The beats of that burst offered
-  from the second edge after the reset on have WSTRB = 0. The first beat of the next burst carries its own
-  strobes, whenever WREADY comes.
+- A W beat that is offered in the cycle after the first edge that samples ``rst_n`` low keeps its strobes until
+  its handshake. The beats of that burst offered from the next edge on have WSTRB = 0. The first beat of the
+  next burst carries its own strobes, whenever WREADY comes.
 - No new AR or AW is offered until all three counts are zero.
 
 The counts are cleared only by ``m_axi_rst_n``. A core reset together with a control reset still keeps them.
@@ -135,7 +139,8 @@ leaves a partial last element, which is computed from the bytes that are present
 them, and only its bytes inside the length are written.
 
 A command of length 0 issues one group with no byte enabled. It writes nothing, except DOT (see below), and it
-takes its place in order and responds if asked.
+takes its place in order and responds if asked. It completes at the edge at which its group would write, as a
+one-group command of its opcode does.
 
 Opcodes
 ~~~~~~~
@@ -226,6 +231,7 @@ WAIT
 ~~~~
 
 ``WAIT`` holds every later command until every earlier command, vector or DMA, is complete. It then completes.
+``WAIT`` ignores every bit but ``op`` and ``respond``.
 
 DMA commands
 ~~~~~~~~~~~~
@@ -259,8 +265,10 @@ DMA commands
      - L2 byte address. Bits 3:0 are taken as zero.
 
 ``DMA_IN`` copies ``16 * units`` bytes from L2 at ``l2`` to the scratchpad at ``spm``. ``DMA_OUT`` copies them from
-the scratchpad to L2. Scratchpad addresses wrap modulo 8 KiB. A transfer of 0 units moves nothing and completes at
-once.
+the scratchpad to L2. Scratchpad addresses wrap modulo 8 KiB and L2 addresses modulo 2^32 (a ``DMA_IN`` of 40
+units at 0xFFFFFF00 reads one burst there and the next at 0x00000000). A ``DMA_IN`` of more than 512 units writes
+the scratchpad in L2 address order, so where it wraps onto itself the later bytes remain. A transfer of 0 units
+moves nothing and completes at once.
 
 DMA commands run one at a time in command order. A DMA command starts only when the previous one is complete.
 ``DMA_IN`` is complete when its last scratchpad write is done, and ``DMA_OUT`` when its last B response has been
@@ -270,7 +278,7 @@ that a DMA command in progress reads or writes sees old or new data, in no defin
 
 An AXI4 error response (SLVERR or DECERR) does not stop the transfer. Read data of an errored beat is written
 to the scratchpad as received. The error sets the error bit of the command's response and ERROR bit 0 (read) or
-bit 1 (write).
+bit 1 (write). R beats and B responses drained after a core reset set no ERROR bit.
 
 Responses
 ---------
@@ -303,8 +311,9 @@ sequencer.
      - 0.
 
 The response buffer has 16 entries, allocated in command order when a responding command leaves the command
-queue. A command that finds the buffer full waits in the queue, and ``cmd_ready`` falls once the queue is full.
-``rsp_valid`` stays high with the same data until ``rsp_ready`` is high at an edge.
+queue. The response on the port holds one of the 16 entries. A command that finds the buffer full waits in the
+queue, and ``cmd_ready`` falls once the queue is full. ``rsp_valid`` stays high with the same data until
+``rsp_ready`` is high at an edge.
 
 Timing
 ------
@@ -320,15 +329,29 @@ Edges are counted from the ``clk`` edge that transfers the command (edge 0).
 - A command completes at the edge of its last write (a DOT at the write of its result). Its response is valid
   from the next edge if every earlier response has left by then, else from the edge at which the last earlier
   one is taken.
+- With no other command running, the response of a ``DMA_OUT`` is valid from the fourth edge after the handshake
+  of its last B response, and that of a ``DMA_IN`` from the eighth edge after the handshake of its last R beat
+  (the ninth for an odd number of units). It comes one edge later when the last row waits a cycle for its
+  staging buffer.
+- Vector commands delay a ``DMA_IN`` only through its scratchpad writes. A staged row that has found no free
+  write slot for 16 cycles takes the next slot that a vector group would use, and that group waits. With a
+  vector group issued in every cycle the rows are therefore written one every 17 cycles, and the response comes
+  about 17 edges later for each row still staged at the last R beat (at most 128 rows).
 
 AXI4 manager
 ------------
 
 The manager uses one ID (0), INCR bursts of 16-byte beats (AxSIZE = 4) and 128-bit data. A burst holds at most 16
 beats and never crosses a 256-byte boundary, so it never crosses a 4 KiB boundary. The manager has at most one
-AR and one AW burst waiting for their handshakes, accepts R beats and B responses as they come, and follows the
-AXI4 rules on valid signals: once a valid is high, the transfer is held unchanged until its handshake. Every
-``DMA_OUT`` write beat has WSTRB = 0xFFFF. Only the link-drain beats after a core reset carry WSTRB = 0.
+AR and one AW burst waiting for their handshakes, and it follows the AXI4 rules on valid signals: once a valid is
+high, the transfer is held unchanged until its handshake. Every ``DMA_OUT`` write beat has WSTRB = 0xFFFF. Only
+the link-drain beats after a core reset carry WSTRB = 0.
+
+BREADY is high whenever the link is out of reset. RREADY can be low while RVALID is high. The DMA engine holds
+an R beat while a scratchpad write reads the staging buffer that the beat's row goes to, and the two-entry R
+buffer then fills. With no vector command running RREADY is low for one cycle at a time. When rows that vector
+traffic held back are written on consecutive cycles, it can stay low for up to 64 cycles, the rows of one
+staging buffer.
 
 AXI4-Lite registers
 -------------------
@@ -386,8 +409,8 @@ to a read-only register with OKAY and had no bit 3. Software tells the two apart
      - 0
      - Free for software.
 
-STATUS, DONE_COUNT and ERROR bits 2:0 are cleared by the core reset. SCRATCH and ERROR bit 3 are cleared by the
-control reset.
+Bits that the table does not list read 0. STATUS, DONE_COUNT and ERROR bits 2:0 are cleared by the core reset.
+SCRATCH and ERROR bit 3 are cleared by the control reset.
 
 Where requests meet
 -------------------
@@ -398,7 +421,8 @@ Where requests meet
    * - Case
      - Outcome
    * - A group reads bytes that an earlier group of any vector command writes
-     - The read waits until the write is done and returns the new data.
+     - The read waits until the write is done and returns the new data. Each source is taken as the 32 bytes
+       from its address, so a last group shorter than 32 bytes also waits for writes to the bytes after it.
    * - Two vector groups write the same byte
      - Writes complete in issue order, so the later command's byte remains.
    * - A read and a write of the same scratchpad row in the same cycle

@@ -215,10 +215,12 @@ Commands, dispatch and responses
 
 The sequencer dispatches the command at the head of the queue when it has no other command in hand. A
 responding command allocates the next response buffer entry at dispatch, and dispatch waits while the 16-entry
-buffer is full. A vector command is then issued group by group. A DMA command is handed to the DMA engine, which
-holds one command running and accepts the next only when the running one is complete, so a second DMA command
-holds dispatch. ``WAIT`` holds dispatch until the DMA engine is idle and no vector write is pending, then
-completes. A reserved opcode completes at dispatch.
+buffer is full. A vector command is then issued group by group. A DMA command goes to the sequencer's DMA
+command register (``dma_cmd_valid``), and the DMA engine takes it from there when no command is running in it.
+A second DMA command therefore waits in that register while the engine runs the first, and dispatch goes on
+behind it. A third DMA command holds dispatch until the register is free. ``WAIT`` holds dispatch until the
+DMA command register is empty, the DMA engine is idle and no vector write is pending, then completes. A
+reserved opcode completes at dispatch.
 
 Response entries are filled out of order (a vector command at its last write, a DMA command when the engine
 reports it, a ``WAIT`` at completion) and leave in order from the head of the buffer.

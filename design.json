@@ -75,7 +75,8 @@
       "+test=reset_both",
       "+test=workload",
       "+test=refused_write",
-      "+test=refused_reset"
+      "+test=refused_reset",
+      "+test=link_reset +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",

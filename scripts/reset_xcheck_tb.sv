@@ -137,7 +137,24 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // Fields that the integration notes give as constant 0. They sit beside burst registers that no reset
+  // clears, and no burst is made here.
+  localparam int CONSTANTS = 4;
+
+  string constant_names [CONSTANTS];
+  int    nonzero [CONSTANTS];
+
+  task automatic check_zero(int index, string name, logic [3:0] value, int cycle);
+    constant_names[index] = name;
+    if (value !== 4'h0) begin
+      if (nonzero[index] == 0)
+        $display("FAIL %s is %b in cycle %0d after reset", name, value, cycle);
+      nonzero[index]++;
+    end
+  endtask
+
   int failures = 0;
+  int constant_failures = 0;
 
   initial begin
     repeat (RESET_CYCLES) @(negedge clk);
@@ -161,6 +178,10 @@ module reset_xcheck_tb;
       check_known(12, "s_axil_arready", s_axil_arready, 1, cycle);
       check_known(13, "s_axil_rvalid", s_axil_rvalid, 1, cycle);
       check_known(14, "s_axil_rresp", s_axil_rresp, 2, cycle);
+      check_zero(0, "m_axi_araddr[3:0]", m_axi_araddr[3:0], cycle);
+      check_zero(1, "m_axi_awaddr[3:0]", m_axi_awaddr[3:0], cycle);
+      check_zero(2, "m_axi_arlen[7:4]", m_axi_arlen[7:4], cycle);
+      check_zero(3, "m_axi_awlen[7:4]", m_axi_awlen[7:4], cycle);
     end
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown[index] > 0) begin
@@ -168,11 +189,19 @@ module reset_xcheck_tb;
         failures++;
       end
     end
-    if (failures > 0) begin
-      $display("reset_xcheck: %0d of %0d control outputs unknown after reset", failures, OUTPUTS);
+    for (int index = 0; index < CONSTANTS; index++) begin
+      if (nonzero[index] > 0) begin
+        $display("%s not 0 in %0d of %0d cycles", constant_names[index], nonzero[index], CHECK_CYCLES);
+        constant_failures++;
+      end
+    end
+    if (failures > 0 || constant_failures > 0) begin
+      $display("reset_xcheck: %0d of %0d control outputs unknown and %0d of %0d constant fields not 0 after reset",
+               failures, OUTPUTS, constant_failures, CONSTANTS);
       $fatal(1);
     end
-    $display("reset_xcheck: %0d control outputs known in each of %0d cycles after reset", OUTPUTS, CHECK_CYCLES);
+    $display("reset_xcheck: %0d control outputs known and %0d constant fields 0 in each of %0d cycles after reset",
+             OUTPUTS, CONSTANTS, CHECK_CYCLES);
     $finish;
   end
 

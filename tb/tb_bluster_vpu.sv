@@ -148,6 +148,7 @@ module tb_bluster_vpu;
     longint    index;         // command number since the core reset
     longint    transfer_cycle;
     longint    seen_cycle;    // edge that first sampled it valid
+    bit        either_error;  // the error bit may come set or clear
   } owed_t;
 
   outgoing_t to_send [$];
@@ -229,8 +230,11 @@ module tb_bluster_vpu;
       end
 
       if (taken && owed.size() != 0) begin
-        if (rsp_data !== owed[0].data)
+        bit [31:0] mask;
+        mask = owed[0].either_error ? ~(32'h1 << RSP_ERROR) : '1;
+        if ((rsp_data & mask) !== (owed[0].data & mask))
           fail($sformatf("response 0x%08h, expected 0x%08h", rsp_data, owed[0].data));
+        owed[0].data = rsp_data;
         if (last_response_taken >= 0 && cycle - last_response_taken > longest_handshake_gap)
           longest_handshake_gap = cycle - last_response_taken;
         responded_through = owed[0].index;
@@ -247,7 +251,7 @@ module tb_bluster_vpu;
         bit [31:0] response;
         if (!skip_model && model.execute(offered, response))
           owed.push_back('{data: response, op: command_op(offered), index: sent, transfer_cycle: cycle,
-                           seen_cycle: -1});
+                           seen_cycle: -1, either_error: 1'b0});
         if (first_transfer_cycle < 0)
           first_transfer_cycle = cycle;
         if (marked_transfer_cycle < 0)
@@ -392,7 +396,8 @@ module tb_bluster_vpu;
     #(period_ns / 4.0);
   endtask
 
-  task automatic power_on(int length = 6);
+  // The link may stay in reset for link_delay cycles after the other two
+  task automatic power_on(int length = 6, int link_delay = 0);
     @(posedge ctrl_clk);
     settle();
     rst_n = 1'b0;
@@ -405,6 +410,10 @@ module tb_bluster_vpu;
     model.beats_out = 0;
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
+    if (link_delay > 0) begin
+      repeat (link_delay) @(posedge clk);
+      settle();
+    end
     m_axi_rst_n = 1'b1;
   endtask
 
@@ -415,6 +424,14 @@ module tb_bluster_vpu;
     repeat (length) @(posedge clk);
     settle();
     rst_n = 1'b1;
+  endtask
+
+  // Link and L2 reset alone, from the current cycle
+  task automatic link_reset(int length);
+    m_axi_rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    settle();
+    m_axi_rst_n = 1'b1;
   endtask
 
   task automatic control_reset(int length);
@@ -568,6 +585,34 @@ module tb_bluster_vpu;
     return pick(0, SPM_BYTES - 1);
   endfunction
 
+  // CONSTANT AXI4 FIELDS
+  // Checked in every cycle from the end of the first power-on, also before the first burst and in later
+  // resets. Each field reports only its first wrong cycle. The link_reset run starts every register at all
+  // ones, so that a field held in a register that no reset clears shows up there.
+  bit constants_checked = 1'b0;
+  bit constant_reported [10] = '{default: 1'b0};
+
+  function automatic void check_constant(int index, string field, logic [3:0] value, logic [3:0] expected);
+    if (value !== expected && !constant_reported[index]) begin
+      constant_reported[index] = 1'b1;
+      fail($sformatf("%s is %b, constant %b", field, value, expected));
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (constants_checked) begin
+      check_constant(0, "m_axi_araddr[3:0]", m_axi_araddr[3:0], 4'h0);
+      check_constant(1, "m_axi_awaddr[3:0]", m_axi_awaddr[3:0], 4'h0);
+      check_constant(2, "m_axi_arlen[7:4]", m_axi_arlen[7:4], 4'h0);
+      check_constant(3, "m_axi_awlen[7:4]", m_axi_awlen[7:4], 4'h0);
+      check_constant(4, "m_axi_arsize", {1'b0, m_axi_arsize}, 4'h4);
+      check_constant(5, "m_axi_awsize", {1'b0, m_axi_awsize}, 4'h4);
+      check_constant(6, "m_axi_arburst", {2'b0, m_axi_arburst}, 4'h1);
+      check_constant(7, "m_axi_awburst", {2'b0, m_axi_awburst}, 4'h1);
+      check_constant(8, "m_axi_arid", {3'b0, m_axi_arid}, 4'h0);
+      check_constant(9, "m_axi_awid", {3'b0, m_axi_awid}, 4'h0);
+    end
+
   // RUNS
   `include "vpu_runs.svh"
 
@@ -581,6 +626,7 @@ module tb_bluster_vpu;
       test = "alu";
     void'($value$plusargs("cycles=%d", cycle_limit));
     power_on();
+    constants_checked = 1'b1;
     case (test)
       "alu":           run_alu();
       "dot":           run_dot();
@@ -593,6 +639,7 @@ module tb_bluster_vpu;
       "workload":      run_workload();
       "refused_write": run_refused_write();
       "refused_reset": run_refused_reset();
+      "link_reset":    run_link_reset();
       default:         fail($sformatf("no run named %s", test));
     endcase
     finish();

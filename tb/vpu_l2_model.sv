@@ -232,6 +232,25 @@ module vpu_l2_model
     return count;
   endfunction
 
+  function automatic int read_beats_owed();
+    int count = 0;
+    foreach (reads[index])
+      count += reads[index].beats - reads[index].done;
+    return count;
+  endfunction
+
+  function automatic int write_bursts_open();
+    return writes.size();
+  endfunction
+
+  // Transfers still owed after the next edge, at least and at most. An offered AR or AW counts either way,
+  // since once taken it owes R beats or a B response, and so does a burst whose last W beat may be taken.
+  function automatic void owed_after_edge(output int least, output int most);
+    int offered = int'(m_axi_arvalid === 1'b1) + int'(m_axi_awvalid === 1'b1);
+    most = offered + read_beats_owed() + writes.size() + replies.size();
+    least = most - int'(m_axi_rvalid) - int'(m_axi_bvalid);
+  endfunction
+
   function automatic void clear_figures();
     beats_read = 0;
     beats_written = 0;

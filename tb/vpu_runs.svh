@@ -1149,3 +1149,481 @@
     sync();
     expect_register_file();
   endtask
+
+  // LINK RESET
+  typedef enum int {R_HELD, R_FLOWING, R_DONE, AR_HELD, W_HELD, W_FLOWING, B_HELD, AW_HELD} link_point_t;
+
+  // Text literals of two lengths in one ?: come out padded
+  function automatic string choose(bit condition, string when_true, string when_false);
+    if (condition)
+      return when_true;
+    return when_false;
+  endfunction
+
+  // Bytes as the model holds them
+  function automatic void spm_image(int spm, int length, output bit [7:0] bytes []);
+    bytes = new[length];
+    foreach (bytes[index])
+      bytes[index] = model.spm[model.wrap(spm + index)];
+  endfunction
+
+  function automatic void l2_image(bit [31:0] address, int length, output bit [7:0] bytes []);
+    bytes = new[length];
+    foreach (bytes[index])
+      bytes[index] = model.l2_read(beat_t'(address[31:4]) + beat_t'(index / 16))[8 * (index % 16) +: 8];
+  endfunction
+
+  // L2 bytes at address against their new values, or also their old ones for an ended command. The model then
+  // takes the bytes as found, so that later checks stay exact.
+  function automatic int judge_l2(bit [31:0] address, bit [7:0] old_bytes [], bit [7:0] new_bytes [], bit ended,
+                                  output int first, output bit [7:0] first_value);
+    int wrong = 0;
+    first = -1;
+    first_value = 8'h0;
+    foreach (new_bytes[index]) begin
+      bit [7:0] actual = l2.peek(beat_t'(address[31:4]) + beat_t'(index / 16))[8 * (index % 16) +: 8];
+      if (actual != new_bytes[index] && !(ended && actual == old_bytes[index])) begin
+        if (wrong == 0) begin
+          first = index;
+          first_value = actual;
+        end
+        wrong++;
+      end
+    end
+    for (int beat = 0; beat < new_bytes.size() / 16; beat++)
+      model.l2_write(beat_t'(address[31:4]) + beat_t'(beat), l2.peek(beat_t'(address[31:4]) + beat_t'(beat)),
+                     16'h0);
+    return wrong;
+  endfunction
+
+  task automatic check_l2_range(string name, bit [31:0] address, bit [7:0] old_bytes [], bit [7:0] new_bytes [],
+                                bit ended);
+    int       first;
+    bit [7:0] value;
+    string    allowed = choose(ended, "their old value or the scratchpad byte", "the scratchpad byte");
+    int       wrong = judge_l2(address, old_bytes, new_bytes, ended, first, value);
+    if (wrong != 0)
+      fail($sformatf("%s: %0d L2 bytes do not hold %s, first L2 0x%08h: 0x%02h, old 0x%02h, scratchpad 0x%02h",
+                     name, wrong, allowed, address + first, value, old_bytes[first], new_bytes[first]));
+  endtask
+
+  // Scratchpad bytes, read back through L2
+  task automatic check_spm_range(string name, int spm, bit [7:0] old_bytes [], bit [7:0] new_bytes [], bit ended);
+    bit [31:0] address = fresh_l2(new_bytes.size());
+    int        first;
+    bit [7:0]  value;
+    int        wrong;
+    string     allowed = choose(ended, "their old value or the L2 data", "the L2 data");
+    send_wait(1'b0);
+    send_dma(OP_DMA_OUT, spm, new_bytes.size() / 16, address);
+    sync();
+    wrong = judge_l2(address, old_bytes, new_bytes, ended, first, value);
+    if (wrong != 0)
+      fail($sformatf("%s: %0d scratchpad bytes do not hold %s, first 0x%04h: 0x%02h, old 0x%02h, L2 0x%02h", name,
+                     wrong, allowed, model.wrap(spm + first), value, old_bytes[first], new_bytes[first]));
+    foreach (new_bytes[index]) begin
+      bit [7:0] actual = l2.peek(beat_t'(address[31:4]) + beat_t'(index / 16))[8 * (index % 16) +: 8];
+      model.write_byte(spm + index, actual, 1'b0);
+    end
+  endtask
+
+  // Every response taken
+  task automatic await_responses(string name, int limit, output bit answered_all);
+    int waited = 0;
+    answered_all = 1'b1;
+    while (to_send.size() != 0 || offering || owed.size() != 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: %0d of its responses missing after %0d cycles", name, owed.size(), limit));
+        answered_all = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit answered_error(longint index, output bit error);
+    foreach (answered[position])
+      if (answered[position].index == index) begin
+        error = answered[position].data[RSP_ERROR];
+        return 1'b1;
+      end
+    error = 1'b0;
+    return 1'b0;
+  endfunction
+
+  // A hung DMA engine waits for a core reset. Power-on gives it one and leaves the case's bytes unknown.
+  task automatic recover();
+    hold_commands = 1'b1;
+    to_send.delete();
+    l2.hold_ar = 1'b0;
+    l2.hold_aw = 1'b0;
+    l2.hold_w = 1'b0;
+    l2.hold_r = 1'b0;
+    l2.hold_b = 1'b0;
+    l2.read_latency = 2;
+    fork
+      power_on();
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        settle();
+        offering = 1'b0;
+      end
+    join
+    hold_commands = 1'b0;
+  endtask
+
+  // DMA command taken while the link is in reset: at power-on in the first cycle out of the core reset, or in a
+  // link reset alone. The link leaves reset delay cycles after the core, or after the link reset starts.
+  task automatic dma_in_link_reset(bit [4:0] op, int delay, bit alone);
+    bit        out = op == OP_DMA_OUT;
+    string     taken = choose(alone, "a link reset alone", "the first cycle out of the core reset");
+    string     name = $sformatf("%s taken in %s, link out of reset %0d cycles later", choose(out, "DMA_OUT", "DMA_IN"),
+                                taken, delay);
+    int        units = pick(1, 40);
+    int        spm = 'h1000 + 16 * pick(0, 127);
+    bit [31:0] address = fresh_l2(16 * units + 256) + 16 * pick(0, 15);
+    bit [7:0]  old_bytes [];
+    bit [7:0]  new_bytes [];
+    bit        answered_all;
+    load_spm(spm, units);
+    if (out) begin
+      spm_image(spm, 16 * units, new_bytes);
+      l2_image(address, 16 * units, old_bytes);
+    end else begin
+      spm_image(spm, 16 * units, old_bytes);
+      l2_image(address, 16 * units, new_bytes);
+    end
+
+    if (alone) begin
+      @(posedge clk);
+      settle();
+      m_axi_rst_n = 1'b0;
+      marked_transfer_cycle = -1;
+      send_dma(op, spm, units, address, 1'b1);
+      repeat (delay) @(posedge clk);
+      settle();
+      m_axi_rst_n = 1'b1;
+      if (marked_transfer_cycle < 0)
+        fail($sformatf("%s: command not taken in the link reset, so the case was not tested", name));
+    end else begin
+      hold_commands = 1'b1;
+      to_send.delete();
+      send_dma(op, spm, units, address, 1'b1);
+      fork
+        power_on(6, delay);
+        begin
+          @(negedge rst_n);
+          hold_commands = 1'b0;
+        end
+      join
+      repeat (100) begin
+        if (first_transfer_cycle >= 0)
+          break;
+        @(posedge clk);
+      end
+      if (first_transfer_cycle != reset_release_cycle + 1)
+        fail($sformatf("%s: command taken at edge %0d after the core reset ended at edge %0d", name,
+                       first_transfer_cycle, reset_release_cycle));
+    end
+
+    await_responses(name, 3000, answered_all);
+    if (!answered_all) begin
+      recover();
+      return;
+    end
+    if (out)
+      check_l2_range(name, address, old_bytes, new_bytes, 1'b0);
+    else
+      check_spm_range(name, spm, old_bytes, new_bytes, 1'b0);
+    compare_l2();
+    expect_idle_registers();
+  endtask
+
+  // Core reset in a DMA_IN with R beats owed, then a DMA command taken in the first cycle after it that waits
+  // for the link drain. A link reset ends the drain gap cycles after that command is taken.
+  task automatic dma_behind_drain(bit [4:0] op, int gap, int length);
+    bit        out = op == OP_DMA_OUT;
+    string     name = $sformatf("%s waiting for the link drain, link reset of %0d cycles %0d cycles after it is taken",
+                                choose(out, "DMA_OUT", "DMA_IN"), length, gap);
+    int        units = pick(1, 24);
+    int        spm = 'h0800 + 16 * pick(0, 64);
+    bit [31:0] address = fresh_l2(16 * units + 256) + 16 * pick(0, 15);
+    bit [7:0]  old_bytes [];
+    bit [7:0]  new_bytes [];
+    bit        answered_all;
+    load_spm(spm, units);
+    if (out) begin
+      spm_image(spm, 16 * units, new_bytes);
+      l2_image(address, 16 * units, old_bytes);
+    end else begin
+      spm_image(spm, 16 * units, old_bytes);
+      l2_image(address, 16 * units, new_bytes);
+    end
+
+    // Dropped command
+    l2.read_gap_percent = 50;
+    send_dma(OP_DMA_IN, 'h1000, 64, fresh_l2(1024), 1'b1);
+    wait_mid_burst(1'b0);
+    l2.hold_r = 1'b1;
+    l2.hold_ar = 1'b1;
+    repeat (6) @(posedge clk);
+
+    hold_commands = 1'b1;
+    to_send.delete();
+    send_dma(op, spm, units, address, 1'b1);
+    @(posedge clk);
+    settle();
+    rst_n = 1'b0;
+    hold_commands = 1'b0;
+    repeat (3) @(posedge clk);
+    settle();
+    forget_dma_figures();
+    rst_n = 1'b1;
+    if (l2.owed_from_reset() == 0)
+      fail($sformatf("%s: no AXI4 transfer owed at the core reset, so the drain was not tested", name));
+    repeat (100) begin
+      @(posedge clk);
+      if (first_transfer_cycle >= 0)
+        break;
+    end
+    if (first_transfer_cycle != reset_release_cycle + 1)
+      fail($sformatf("%s: command taken at edge %0d after the core reset ended at edge %0d", name,
+                     first_transfer_cycle, reset_release_cycle));
+    while (cycle < first_transfer_cycle + gap)
+      @(posedge clk);
+    settle();
+
+    l2.hold_r = 1'b0;
+    l2.hold_ar = 1'b0;
+    l2.read_gap_percent = 0;
+    link_reset(length);
+    await_responses(name, 3000, answered_all);
+    if (!answered_all) begin
+      recover();
+      return;
+    end
+    if (out)
+      check_l2_range(name, address, old_bytes, new_bytes, 1'b0);
+    else
+      check_spm_range(name, spm, old_bytes, new_bytes, 1'b0);
+    compare_l2();
+    expect_idle_registers();
+  endtask
+
+  function automatic bit link_point_reached(link_point_t point, int units, int beats, longint moved);
+    case (point)
+      R_DONE:  return moved >= units && l2.read_beats_owed() == 0;
+      AR_HELD: return m_axi_arvalid === 1'b1 && l2.hold_ar && (moved >= beats || l2.read_beats_owed() == 0);
+      B_HELD:  return moved >= units && l2.write_bursts_open() == 0;
+      AW_HELD: return m_axi_awvalid === 1'b1;
+      default: return moved >= beats;
+    endcase
+  endfunction
+
+  // Link reset alone in a DMA command, once beats R or W beats of it have moved. With a transfer sure to be in
+  // flight at the edge that samples the reset, the command must end: it answers with the error bit, sets its
+  // ERROR bit, and each of its bytes holds its old value or its new one. With none in flight it completes
+  // normally. At an edge where either can hold, the outcome that the response shows is checked. A second DMA
+  // command and a WAIT wait behind it and complete normally.
+  task automatic dma_across_link_reset(bit [4:0] op, int units, link_point_t point, int beats, int length,
+                                       int latency = 2);
+    bit          out = op == OP_DMA_OUT;
+    string       name = $sformatf("%s of %0d units, %s after %0d beats, link reset of %0d cycles, read latency %0d",
+                                  choose(out, "DMA_OUT", "DMA_IN"), units, point.name(), beats, length, latency);
+    int          spm = 'h1000 + 16 * pick(0, 127);
+    int          next_units = pick(1, 24);
+    int          next_spm = 'h0800 + 16 * pick(0, 64);
+    bit [31:0]   address = fresh_l2(16 * units + 256) + 16 * pick(0, 15);
+    bit [31:0]   next_address = fresh_l2(16 * next_units);
+    bit [7:0]    old_bytes [];
+    bit [7:0]    new_bytes [];
+    bit [7:0]    next_old [];
+    bit [7:0]    next_new [];
+    longint      index;
+    longint      base;
+    longint      moved;
+    int          least;
+    int          most;
+    int          waited;
+    bit          sure_ended;
+    bit          sure_normal;
+    bit          pending;
+    bit          ended;
+    bit          answered_all;
+
+    load_spm(spm, units);
+    load_spm(next_spm, next_units);
+    if (out) begin
+      spm_image(spm, 16 * units, new_bytes);
+      l2_image(address, 16 * units, old_bytes);
+      spm_image(next_spm, 16 * next_units, next_new);
+      l2_image(next_address, 16 * next_units, next_old);
+    end else begin
+      spm_image(spm, 16 * units, old_bytes);
+      l2_image(address, 16 * units, new_bytes);
+      spm_image(next_spm, 16 * next_units, next_old);
+      l2_image(next_address, 16 * next_units, next_new);
+    end
+
+    answered.delete();
+    index = sent;
+    base = out ? l2.beats_written : l2.beats_read;
+    l2.read_latency = latency;
+    l2.hold_ar = point == AR_HELD && beats == 0;
+    l2.hold_aw = point == AW_HELD;
+    l2.hold_b = point == B_HELD;
+    send_dma(op, spm, units, address, 1'b1);
+    // Vector groups take the write slots, so the rows of a DMA_IN reach the scratchpad well after their beats
+    if (point == R_DONE)
+      for (int count = 0; count < 24; count++)
+        send_vector(ALU_OPS[pick(0, 14)], 2'(pick(0, 3)), pick(0, 'h3FF), pick(0, 'h3FF), pick(0, 'h3FF), 1024);
+    send_dma(op, next_spm, next_units, next_address, 1'b1);
+    send_wait(1'b1);
+
+    // Injection point
+    waited = 0;
+    do begin
+      @(posedge clk);
+      settle();
+      moved = (out ? l2.beats_written : l2.beats_read) - base;
+      // The AR after the first is held
+      if (point == AR_HELD && !l2.hold_ar && l2.read_beats_owed() != 0)
+        l2.hold_ar = 1'b1;
+      if (++waited > 5000) begin
+        fail($sformatf("%s: never reached the point of the link reset", name));
+        recover();
+        return;
+      end
+    end while (!link_point_reached(point, units, beats, moved));
+    if (point == R_HELD)
+      l2.hold_r = 1'b1;
+    if (point == W_HELD)
+      l2.hold_w = 1'b1;
+    if (point != R_FLOWING && point != W_FLOWING)
+      repeat (4) begin
+        @(posedge clk);
+        settle();
+      end
+    moved = (out ? l2.beats_written : l2.beats_read) - base;
+
+    // A command whose last R beat came less than three edges before the reset is counted either way
+    l2.owed_after_edge(least, most);
+    sure_ended = least > 0;
+    sure_normal = most == 0 && moved == units && !out && l2.last_r_cycle < cycle - 3;
+    if (point == R_DONE ? !sure_normal : (point != R_FLOWING && point != W_FLOWING && !sure_ended))
+      fail($sformatf("%s: %0d to %0d transfers owed at the link reset, so the case was not tested", name, least,
+                     most));
+    pending = 1'b0;
+    foreach (owed[position])
+      if (owed[position].index == index && owed[position].seen_cycle < 0) begin
+        owed[position].either_error = 1'b1;
+        pending = 1'b1;
+      end
+    if (!pending)
+      fail($sformatf("%s: command complete before the link reset, so the case was not tested", name));
+    if (!sure_normal)
+      for (int offset = 0; offset < 16 * units; offset++)
+        if (out)
+          model.l2_unknown[beat_t'(address[31:4]) + beat_t'(offset / 16)] = 16'hFFFF;
+        else
+          model.spm_unknown[model.wrap(spm + offset)] = 1'b1;
+
+    l2.hold_ar = 1'b0;
+    l2.hold_aw = 1'b0;
+    l2.hold_w = 1'b0;
+    l2.hold_r = 1'b0;
+    l2.hold_b = 1'b0;
+    link_reset(length);
+    await_responses(name, 5000, answered_all);
+    l2.read_latency = 2;
+    if (!answered_all) begin
+      recover();
+      return;
+    end
+
+    // Outcome
+    if (!answered_error(index, ended))
+      fail($sformatf("%s: no response of the command", name));
+    if (sure_ended && !ended)
+      fail($sformatf("%s: answered without the error bit, with %0d transfers in flight at the link reset", name,
+                     least));
+    if (sure_normal && ended)
+      fail($sformatf("%s: answered with the error bit, with nothing in flight at the link reset", name));
+    if (ended)
+      $display("link reset in %s: ended with the error bit", name);
+    else
+      $display("link reset in %s: completed", name);
+    if (ended)
+      model.error_bits[out] = 1'b1;
+    forget_dma_figures();
+
+    if (out) begin
+      check_l2_range(name, address, old_bytes, new_bytes, ended);
+      check_l2_range({name, ", next DMA_OUT"}, next_address, next_old, next_new, 1'b0);
+    end else begin
+      check_spm_range(name, spm, old_bytes, new_bytes, ended);
+      check_spm_range({name, ", next DMA_IN"}, next_spm, next_old, next_new, 1'b0);
+    end
+    compare_l2();
+    expect_idle_registers();
+    if (ended)
+      expect_write(REG_ERROR, 32'h3, 4'hF, OKAY);
+  endtask
+
+  task automatic run_link_reset();
+    int core_delays [11] = '{1, 2, 3, 4, 5, 6, 8, 12, 17, 24, 32};
+    int alone_delays [3] = '{2, 5, 32};
+    cycle_limit = 400000;
+    load_spm(0, SPM_UNITS);
+
+    // Commands taken in the link reset
+    foreach (core_delays[index])
+      dma_in_link_reset(OP_DMA_IN, core_delays[index], 1'b0);
+    foreach (core_delays[index])
+      if (index % 2 == 0)
+        dma_in_link_reset(OP_DMA_OUT, core_delays[index], 1'b0);
+    foreach (alone_delays[index]) begin
+      dma_in_link_reset(OP_DMA_IN, alone_delays[index], 1'b1);
+      dma_in_link_reset(OP_DMA_OUT, alone_delays[index], 1'b1);
+    end
+
+    // Drain ended by the link reset
+    dma_behind_drain(OP_DMA_IN, 1, 1);
+    dma_behind_drain(OP_DMA_IN, 12, 4);
+    dma_behind_drain(OP_DMA_OUT, 1, 2);
+    dma_behind_drain(OP_DMA_OUT, 30, 3);
+
+    // Transfers held in flight
+    dma_across_link_reset(OP_DMA_IN, 24, R_HELD, 5, 1, 2);
+    dma_across_link_reset(OP_DMA_IN, 120, R_HELD, 37, 4, 50);
+    dma_across_link_reset(OP_DMA_IN, 40, AR_HELD, 0, 2);
+    dma_across_link_reset(OP_DMA_IN, 64, AR_HELD, 6, 3, 10);
+    dma_across_link_reset(OP_DMA_OUT, 48, W_HELD, 9, 2);
+    dma_across_link_reset(OP_DMA_OUT, 33, B_HELD, 0, 1);
+    dma_across_link_reset(OP_DMA_OUT, 20, AW_HELD, 0, 4);
+
+    // Random points
+    for (int trial = 0; trial < 8; trial++) begin
+      int units = pick(24, 120);
+      dma_across_link_reset(OP_DMA_IN, units, R_HELD, pick(1, units - 2), pick(1, 4), pick(2, 50));
+    end
+    for (int trial = 0; trial < 10; trial++) begin
+      int units = pick(24, 120);
+      dma_across_link_reset(OP_DMA_IN, units, R_FLOWING, pick(1, units), pick(1, 4), pick(2, 50));
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      int units = pick(24, 120);
+      dma_across_link_reset(OP_DMA_OUT, units, (trial % 2 == 0) ? W_HELD : W_FLOWING, pick(1, units - 2),
+                            pick(1, 4));
+    end
+
+    // Last R beat at the reset
+    dma_across_link_reset(OP_DMA_IN, 30, R_FLOWING, 30, 2);
+    dma_across_link_reset(OP_DMA_IN, 31, R_FLOWING, 30, 1, 5);
+
+    // Nothing in flight
+    dma_across_link_reset(OP_DMA_IN, 16, R_DONE, 16, 2);
+    dma_across_link_reset(OP_DMA_IN, 12, R_DONE, 12, 4, 20);
+    check_spm();
+  endtask

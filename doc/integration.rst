@@ -269,7 +269,7 @@ logic. What each one clears and keeps, and which ports hold off transfers while 
    * - ``m_axi_rst_n``
      - ``clk``
      - 550 ps
-     - the AXI4 channel registers and the drain counts
+     - the AXI4 channel registers and the drain counts, and it ends a DMA command with a burst in flight
 
 ``m_axi_rst_n`` must be asserted only when the L2 side of the AXI4 port is reset too, for example at power-on.
 After a core reset alone, the AXI4 manager completes the transfers it owes to L2. ``ctrl_rst_n`` is also the reset

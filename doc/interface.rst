@@ -58,7 +58,8 @@ What each reset does:
      - AXI4-Lite transfer in progress (dropped), SCRATCH register, ERROR bit 3.
      - Everything on ``clk``.
    * - ``m_axi_rst_n``
-     - Offered AXI4 AR, AW and W transfers and the drain counts.
+     - Offered AXI4 AR, AW and W transfers and the drain counts. It ends a DMA command that has a burst in
+       flight (see AXI4 link reset).
      - Everything else.
 
 While the core is in reset ``cmd_ready`` and ``rsp_valid`` are low. While the control domain is in reset
@@ -82,6 +83,23 @@ L2 is not reset with the core, so the AXI4 manager keeps its link state through 
 - No new AR or AW is offered until all three counts are zero.
 
 The counts are cleared only by ``m_axi_rst_n``. A core reset together with a control reset still keeps them.
+
+AXI4 link reset
+~~~~~~~~~~~~~~~
+
+L2 forgets every burst at the link reset, and so does the manager:
+
+- While the link is in reset the manager takes no burst and no W beat from the DMA engine, and the engine sees
+  no R beat and no B response.
+- A DMA command with a burst in flight, that is with an AR or AW taken from the DMA engine whose R beats, W beats
+  or B responses are still owed, ends in the first cycle of the link reset. It issues no further burst, and it
+  completes once the scratchpad accesses already granted to it are done. Its response has the error bit set,
+  and it sets ERROR bit 0 (``DMA_IN``) or 1 (``DMA_OUT``). Each scratchpad byte of an ended ``DMA_IN``, and each
+  L2 byte of an ended ``DMA_OUT``, holds its old value or its new one.
+- A DMA command with no burst in flight, because it has issued none yet or is between two bursts, waits while
+  the link is in reset and then goes on and completes normally. So does a DMA command that is taken while the
+  link is in reset.
+- Later DMA commands run normally.
 
 Command port
 ------------

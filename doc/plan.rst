@@ -236,8 +236,11 @@ sends AW bursts and W beats from them. The last row of a transfer of an odd numb
 staging buffer has one port, and a scratchpad-side access, whose cycle is fixed by its slot, has priority over
 an AXI4-side access to the same buffer in the same cycle.
 
-Bursts hold at most 16 beats and end at 256-byte boundaries. The AXI4 manager keeps its channel registers and the
-drain counts on the link reset alone, as ``doc/interface.rst`` states.
+Bursts hold at most 16 beats and end at 256-byte boundaries. Only the link reset clears the AXI4 manager's
+channel registers and drain counts, and while the link is in reset the manager takes nothing from the DMA engine
+and gives it nothing. The link reset ends a command with a burst in flight: the engine clears its counts of owed R
+beats, ring beats and B responses and the rows staged for W beats, issues no further burst, and reports the
+command with the error bit once its granted scratchpad accesses are done, as ``doc/interface.rst`` states.
 
 Scan
 ----

@@ -274,6 +274,7 @@ module bluster_vpu
   vpu_dma u_dma (
     .clk          (clk),
     .rst_n        (rst_q),
+    .link_rst_n   (link_rst_q),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .cmd_valid    (dma_cmd_valid),

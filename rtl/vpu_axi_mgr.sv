@@ -64,12 +64,12 @@ module vpu_axi_mgr
   localparam logic [1:0] BURST_INCR = 2'b01;
 
   logic        ar_valid_q;
-  logic [31:0] ar_addr_q;
-  logic [7:0]  ar_len_q;
+  logic [31:4] ar_addr_q;
+  logic [3:0]  ar_len_q;
   logic        ar_load;
   logic        aw_valid_q;
-  logic [31:0] aw_addr_q;
-  logic [7:0]  aw_len_q;
+  logic [31:4] aw_addr_q;
+  logic [3:0]  aw_len_q;
   logic        aw_load;
   logic        w_in_valid;
   logic        w_in_ready;
@@ -78,6 +78,8 @@ module vpu_axi_mgr
   logic        w_open;       // the DMA's beat belongs to an AW that is offered or loads now
   logic        w_out_valid;
   logic        w_strb_q;
+  logic        r_out_valid;
+  logic        b_out_valid;
   logic        r_in_ready;
   logic        b_in_ready;
   logic        r_taken;
@@ -99,7 +101,7 @@ module vpu_axi_mgr
   assign m_axi_awburst = BURST_INCR;
 
   // AR CHANNEL
-  assign ar_ready = core_rst_n && !draining && !ar_valid_q;
+  assign ar_ready = link_rst_n && core_rst_n && !draining && !ar_valid_q;
   assign ar_load  = ar_valid && ar_ready;
 
   always_ff @(posedge clk) begin
@@ -114,19 +116,19 @@ module vpu_axi_mgr
   // Offered AR
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      ar_addr_q <= ar_addr;
-      ar_len_q  <= ar_len;
+      ar_addr_q <= ar_addr[31:4];
+      ar_len_q  <= ar_len[3:0];
     end
   end
 
   assign m_axi_arvalid = ar_valid_q && link_rst_n;
-  assign m_axi_araddr  = ar_addr_q;
-  assign m_axi_arlen   = ar_len_q;
+  assign m_axi_araddr  = {ar_addr_q, 4'd0};
+  assign m_axi_arlen   = {4'd0, ar_len_q};
 
   // AW CHANNEL
   // A new AW waits until every W beat of the previous one is in the W FIFO, so the drain only ever
   // has one burst to close.
-  assign aw_ready = core_rst_n && !draining && !aw_valid_q && w_pending_q == 5'd0;
+  assign aw_ready = link_rst_n && core_rst_n && !draining && !aw_valid_q && w_pending_q == 5'd0;
   assign aw_load  = aw_valid && aw_ready;
 
   always_ff @(posedge clk) begin
@@ -141,21 +143,21 @@ module vpu_axi_mgr
   // Offered AW
   always_ff @(posedge clk) begin
     if (aw_load) begin
-      aw_addr_q <= aw_addr;
-      aw_len_q  <= aw_len;
+      aw_addr_q <= aw_addr[31:4];
+      aw_len_q  <= aw_len[3:0];
     end
   end
 
   assign m_axi_awvalid = aw_valid_q && link_rst_n;
-  assign m_axi_awaddr  = aw_addr_q;
-  assign m_axi_awlen   = aw_len_q;
+  assign m_axi_awaddr  = {aw_addr_q, 4'd0};
+  assign m_axi_awlen   = {4'd0, aw_len_q};
 
   // W CHANNEL
   assign w_open  = w_pending_q != 5'd0 || aw_load;
-  assign w_ready = core_rst_n && !draining && w_in_ready && w_open;
+  assign w_ready = link_rst_n && core_rst_n && !draining && w_in_ready && w_open;
 
   // DMA beats or drain beats
-  assign w_in_valid = draining ? (w_pending_q != 5'd0) : (w_valid && core_rst_n && w_open);
+  assign w_in_valid = link_rst_n && (draining ? (w_pending_q != 5'd0) : (w_valid && core_rst_n && w_open));
   assign w_in_last  = draining ? (w_pending_q == 5'd1) : w_last;
   assign w_take     = w_in_valid && w_in_ready;
 
@@ -184,7 +186,9 @@ module vpu_axi_mgr
 
   // R AND B CHANNELS
   // The core reset drops what is held for the DMA, and while draining every R beat and B response is
-  // taken and discarded.
+  // taken and discarded. The valids toward the DMA are gated by the link reset, because the FIFOs still
+  // hold their entries in its first cycle. The FIFOs are cleared at the end of that cycle, so their own
+  // pops need no gate.
   assign reply_rst_n = link_rst_n && core_rst_n;
 
   vpu_axi_fifo #(
@@ -195,7 +199,7 @@ module vpu_axi_mgr
     .in_valid  (m_axi_rvalid && !draining),
     .in_ready  (r_in_ready),
     .in_data   ({m_axi_rlast, m_axi_rresp, m_axi_rdata}),
-    .out_valid (r_valid),
+    .out_valid (r_out_valid),
     .out_ready (r_ready),
     .out_data  ({r_last, r_resp, r_data})
   );
@@ -208,11 +212,13 @@ module vpu_axi_mgr
     .in_valid  (m_axi_bvalid && !draining),
     .in_ready  (b_in_ready),
     .in_data   (m_axi_bresp),
-    .out_valid (b_valid),
+    .out_valid (b_out_valid),
     .out_ready (b_ready),
     .out_data  (b_resp)
   );
 
+  assign r_valid      = r_out_valid && link_rst_n;
+  assign b_valid      = b_out_valid && link_rst_n;
   assign m_axi_rready = r_in_ready && link_rst_n;
   assign m_axi_bready = b_in_ready && link_rst_n;
   assign r_taken      = m_axi_rvalid && m_axi_rready;
@@ -266,7 +272,8 @@ module vpu_axi_mgr
       assert (!b_taken_q || b_owed_q != 7'd0);
       assert (!r_taken || m_axi_rid == 1'b0);
       assert (!b_taken || m_axi_bid == 1'b0);
-      assert (!aw_load || aw_len[7:4] == 4'd0);
+      assert (!ar_load || (ar_addr[3:0] == 4'd0 && ar_len[7:4] == 4'd0));
+      assert (!aw_load || (aw_addr[3:0] == 4'd0 && aw_len[7:4] == 4'd0));
       assert (!(w_valid && w_ready) || w_last == (aw_load ? aw_len[3:0] == 4'd0 : w_pending_q == 5'd1));
     end
   end

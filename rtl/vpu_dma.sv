@@ -4,6 +4,7 @@ module vpu_dma
 (
   input  logic                  clk,
   input  logic                  rst_n,          // registered core reset
+  input  logic                  link_rst_n,     // registered m_axi_rst_n
   input  logic                  scan_en,
   input  logic                  scan_mode,
 
@@ -75,6 +76,9 @@ module vpu_dma
   logic              error_q;
   logic              accept;
   logic              finished;
+  logic              ending;         // a link reset drops bursts of the command at this edge
+  logic              ended_q;        // ended, granted scratchpad rows not yet done
+  logic              settled;
 
   logic [8:0]        request_row_q;
   logic              request_done_q;
@@ -164,7 +168,7 @@ module vpu_dma
   always_ff @(posedge clk) begin
     if (accept)
       error_q <= 1'b0;
-    else if ((r_taken && r_resp != OKAY) || (b_valid && b_resp != OKAY))
+    else if ((r_taken && r_resp != OKAY) || (b_valid && b_resp != OKAY) || ending)
       error_q <= 1'b1;
   end
 
@@ -174,8 +178,8 @@ module vpu_dma
       write_error <= 1'b0;
     end
     else begin
-      read_error  <= r_taken && r_resp != OKAY;
-      write_error <= b_valid && b_resp != OKAY;
+      read_error  <= (r_taken && r_resp != OKAY) || (ending && !out_q);
+      write_error <= (b_valid && b_resp != OKAY) || (ending && out_q);
     end
   end
 
@@ -205,6 +209,10 @@ module vpu_dma
       if (accept) begin
         request_done_q <= cmd_units == 10'd0;
         credit_q       <= cmd_out ? 8'd128 : 8'd0;
+      end
+      else if (ending) begin
+        request_done_q <= 1'b1;
+        credit_q       <= '0;
       end
       else begin
         if (grant && request_row_q == last_row_q)
@@ -262,6 +270,10 @@ module vpu_dma
     end
     else if (accept)
       burst_left_q <= cmd_units;
+    else if (ending) begin
+      burst_valid_q <= 1'b0;
+      burst_left_q  <= '0;
+    end
     else if (burst_raise)
       burst_valid_q <= 1'b1;
     else if (ar_taken || aw_taken) begin
@@ -289,9 +301,9 @@ module vpu_dma
 
   // Ring beats of DMA_IN
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || ending)
       ring_beats_q <= '0;
-    else
+    else if (!ended_q)
       ring_beats_q <= ring_beats_q + (ar_taken ? {5'd0, burst_len_q} + 9'd1 : 9'd0)
                     - (wr_fetch ? ((fetch_last && odd_q) ? 9'd1 : 9'd2) : 9'd0);
   end
@@ -300,7 +312,7 @@ module vpu_dma
   assign beat_last = beat_addr_q == 4'hF || beats_left_q == 10'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || ending)
       beats_left_q <= '0;
     else if (accept)
       beats_left_q <= cmd_units;
@@ -359,7 +371,7 @@ module vpu_dma
   assign out_read = rows_staged_q != 8'd0 && !axi_conflict && (!row_valid_q || (w_taken && row_end));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || ending || ended_q) begin
       rows_staged_q <= '0;
       row_valid_q   <= 1'b0;
     end
@@ -379,7 +391,7 @@ module vpu_dma
 
   // B responses
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || ending)
       b_owed_q <= '0;
     else
       b_owed_q <= b_owed_q + {6'd0, aw_taken} - {6'd0, b_valid};
@@ -447,17 +459,34 @@ module vpu_dma
   assign stage_out = read_buffer_q ? stage_rd[1] : stage_rd[0];
   assign wdata     = stage_out;
 
+  // LINK RESET
+  // The manager and L2 forget every burst at the link reset, so a command with beats or a B response
+  // still owed ends here. Rows already granted a scratchpad access keep their fixed slots, so the
+  // command completes only once those are done.
+  assign ending  = busy_q && !link_rst_n && (beats_left_q != burst_left_q || b_owed_q != 7'd0);
+  assign settled = request_row_q == spm_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ended_q <= 1'b0;
+    else if (ending)
+      ended_q <= 1'b1;
+    else if (settled)
+      ended_q <= 1'b0;
+  end
+
   // COMPLETION
   // DMA_IN completes at the macro write of its last row, three edges after that row's wr_fetch, and
-  // done is high in the cycle that ends with that write.
+  // done is high in the cycle that ends with that write. An ended DMA_IN starts the same count once its
+  // granted rows are fetched.
   assign fetch_last = wr_fetch && spm_row_q == last_row_q;
-  assign finished   = finish_q[1] || (out_q && beats_left_q == 10'd0 && b_owed_q == 7'd0);
+  assign finished   = finish_q[1] || (out_q && beats_left_q == 10'd0 && b_owed_q == 7'd0 && !ended_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       finish_q <= '0;
     else
-      finish_q <= {finish_q[0], fetch_last};
+      finish_q <= {finish_q[0], fetch_last || (ended_q && settled && !out_q)};
   end
 
   // CHECKS

@@ -409,5 +409,12 @@ stage took two rounds (5 new markers, then 0) and the held masks were unchanged.
 passed: 22 and 4 chains shift, flat timing met in all four cases, both levels meet their targets, 639 pins,
 and the spare reach 16.2 um (slice), 37.8 um (top base) and 68.6 um (top, unused spares).
 
-``signoff run signoff/vpu_slice.toml --release`` on that build gave ``SIGNOFF PASS vpu_slice: 29 passed``. The
-top's ``--release`` run was not made before the session ended.
+``signoff run signoff/vpu_slice.toml --release`` on that build gave ``SIGNOFF PASS vpu_slice: 29 passed``, and
+``signoff run signoff/bluster_vpu.toml --release -j 6``, run on the same build in the next session, gave::
+
+    PASS  frozen       16 of 16 items passed, 241 s
+    PASS  drc          3 of 3 items passed, 2720 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bluster_vpu: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``"release": true`` in its report.

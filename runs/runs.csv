@@ -154,3 +154,4 @@ release_1_3,bluster_vpu,signoff --record on the working build (29 passed; levels
 release_1_3_clean,vpu_slice,signoff (PASS: 29 passed; record compared; clean checkout of c8f7143),17.7,,10.3,,0,
 release_1_3_clean,bluster_vpu,signoff (PASS: 31 passed; frozen and record compared; make -j 2 signoff rc=0),27.9,,6.5,,0,
 release_1_3_clean,vpu_slice,signoff --release (PASS: 29 passed),17.7,,10.3,,0,
+release_1_3_clean,bluster_vpu,signoff --release (PASS: 31 passed; frozen and record compared; next session on the same build),27.9,,6.5,,0,

@@ -24,7 +24,7 @@ run that decided something.
 | 1.0 | 6394e26 | `make -j 2 signoff` from a clean checkout, 91 minutes (`runs/release_run.rst`) |
 | 1.1 | 1e2c2ab | `make -j 2 signoff` from a clean checkout, 101 minutes (`runs/release_1_1.rst`, Clean run) |
 | 1.2 | bad9ffa | `make -j 2 signoff` from a clean checkout, 114 minutes (`runs/release_1_2.rst`, Clean run) |
-| 1.3 | c8f7143 | `make -j 2 signoff` from a clean checkout, SIGNOFF PASS at both levels; top `--release` not yet run (`runs/release_1_3.rst`, Clean run) |
+| 1.3 | c8f7143 | `make -j 2 signoff` from a clean checkout (`runs/release_1_3.rst`, Clean run) |
 
 Each release was built with the flow's 8 threads and `signoff` on 6 cores, and gave `SIGNOFF PASS` at both levels
 with the locked limits compared; `signoff run --release` passed at both levels, and the own checks and the

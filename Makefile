@@ -10,10 +10,10 @@ KIT := flow/lib/platform.tcl
 OPEN := flow/lib/open.tcl $(KIT)
 SLICE := build/vpu_slice
 TOP := build/bluster_vpu
-TOP_FINAL := $(TOP)/7_eco
+TOP_FINAL := $(TOP)/6_final
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice check-slice
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top check-top layout FORCE
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top check-top layout FORCE
 .SECONDARY:
 
 synth-slice: $(SLICE)/1_synth.v
@@ -31,26 +31,13 @@ floorplan-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_2_route.odb
-final-top: $(TOP)/6_final.gds eco-top
-eco-top: $(TOP_FINAL).gds
+final-top: $(TOP)/6_final.gds
 check-top: $(TOP)/4_place.odb
 	BLOCK=bluster_vpu $(OPENROAD) scripts/check_floorplan.tcl
 
 FORCE:
 
 # SYNTHESIS
-# The top's layout is release 1.2's, so its synthesis reads release 1.2's register unit (METAL ECO below).
-TOP_BASE := rtl/vpu_axil_regs.sv=flow/bluster_vpu/base/vpu_axil_regs.sv
-TOP_RTL := $(filter-out $(firstword $(subst =, ,$(TOP_BASE))),$(RTL)) $(lastword $(subst =, ,$(TOP_BASE)))
-
-$(TOP)/1_synth.hash: $(TOP_RTL) flow/lib/synth.tcl $(KIT) flow/bluster_vpu/setup.tcl FORCE
-	@mkdir -p $(@D)/reports
-	@flow/lib/stamp.sh $@ SYNTHESIS $(filter-out FORCE,$^)
-
-$(TOP)/1_synth.v: $(TOP)/1_synth.hash
-	BLOCK=bluster_vpu RTL_BASE=$(TOP_BASE) $(YOSYS) -c flow/lib/synth.tcl > $(@D)/1_synth.log 2>&1 \
-	  || (tail -20 $(@D)/1_synth.log; exit 1)
-
 build/%/1_synth.hash: $(RTL) flow/lib/synth.tcl $(KIT) flow/%/setup.tcl FORCE
 	@mkdir -p $(@D)/reports
 	@flow/lib/stamp.sh $@ SYNTHESIS $(filter-out FORCE,$^)
@@ -104,14 +91,20 @@ build/%/6_1_grt.odb: build/%/6_1_grt.hash
 	@grep -E "^(slack|tns)|Total +[0-9]" $(@D)/6_1_grt.log | tail -6
 
 # The top repairs at SS alone up to here. Hold is then fixed in each mode and corner in a session of its own, the
-# fast corner first, and setup at SS in func last. A pin access check follows, ahead of detailed routing.
-$(TOP)/6_1_grt.hash: flow/lib/repair.tcl flow/lib/pin_access.tcl
+# fast corner first, and setup at SS in func last. Ahead of them flow/lib/setup_critical.tcl lists the nets near
+# setup at SS that the func hold passes hold, and gives the memory inputs on such nets a buffer of their own. A pin
+# access check follows, ahead of detailed routing.
+$(TOP)/6_1_grt.hash: flow/lib/repair.tcl flow/lib/setup_critical.tcl flow/lib/pin_access.tcl
 
 $(TOP)/6_1_grt.odb: $(TOP)/6_1_grt.hash
 	BLOCK=bluster_vpu $(OPENROAD) flow/lib/global_route.tcl > $(@D)/6_1_grt.log 2>&1 || (tail -20 $(@D)/6_1_grt.log; exit 1)
+	BLOCK=bluster_vpu $(OPENROAD) flow/lib/setup_critical.tcl > $(@D)/6_1_setup_critical.log 2>&1 \
+	  || { tail -20 $(@D)/6_1_setup_critical.log; rm -f $@; exit 1; }
+	@grep "^setup_critical" $(@D)/6_1_setup_critical.log
 	for pass in FF:func FF:shift SS:shift SS:func; do \
 	  corner=$${pass%:*}; mode=$${pass#*:}; \
-	  BLOCK=bluster_vpu CORNER=$$corner MODE=$$mode $(OPENROAD) flow/lib/repair.tcl > $(@D)/6_1_repair_$${mode}_$$corner.log 2>&1 \
+	  BLOCK=bluster_vpu CORNER=$$corner MODE=$$mode SETUP_CRITICAL=$(@D)/setup_critical_nets.txt $(OPENROAD) flow/lib/repair.tcl \
+	    > $(@D)/6_1_repair_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/6_1_repair_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	@grep -E "^(slack|tns|repair:)|Total +[0-9]" $(@D)/6_1_grt.log $(@D)/6_1_repair_*.log
@@ -161,13 +154,17 @@ $(TOP)/6_3_buffer.hash: $(TOP)/6_2_route.odb flow/lib/eco_buffer.tcl flow/lib/ex
 	@flow/lib/stamp.sh $@ "DETAILED ROUTE" $(filter-out FORCE,$^)
 
 $(TOP)/6_3_buffer.odb: $(TOP)/6_3_buffer.hash
-	rm -f $(@D)/reports/eco_buffer_access.txt
+	rm -f $(@D)/reports/eco_buffer_access.txt $(@D)/6_3_buffer_try*.log
 	BLOCK=bluster_vpu $(OPENROAD) flow/lib/eco_buffer.tcl > $(@D)/6_3_buffer.log 2>&1 \
-	  || { test -s $(@D)/reports/eco_buffer_access.txt && mv $(@D)/6_3_buffer.log $(@D)/6_3_buffer_first.log \
-	       && BLOCK=bluster_vpu ECO_REROUTE=$(@D)/reports/eco_buffer_access.txt $(OPENROAD) flow/lib/eco_buffer.tcl \
-	          > $(@D)/6_3_buffer.log 2>&1; } \
-	  || { tail -20 $(@D)/6_3_buffer.log; rm -f $@; exit 1; }
-	@grep "^eco_buffer: .*\(nets\|markers\)" $(@D)/6_3_buffer.log
+	  || for try in 2 3 4 5; do \
+	       pins=$$(cat $(@D)/reports/eco_buffer_access.txt 2>/dev/null | wc -l); \
+	       test "$$pins" -gt "$${last:-0}" || { tail -20 $(@D)/6_3_buffer.log; rm -f $@; exit 1; }; \
+	       last=$$pins; mv $(@D)/6_3_buffer.log $(@D)/6_3_buffer_try$$((try - 1)).log; \
+	       BLOCK=bluster_vpu ECO_REROUTE=$(@D)/reports/eco_buffer_access.txt ECO_SPEF_READY=1 \
+	         $(OPENROAD) flow/lib/eco_buffer.tcl > $(@D)/6_3_buffer.log 2>&1 && break; \
+	       test $$try -lt 5 || { tail -20 $(@D)/6_3_buffer.log; rm -f $@; exit 1; }; \
+	     done
+	@grep "^eco_buffer: .*\(nets\|markers\|access\)" $(@D)/6_3_buffer.log
 
 $(TOP)/6_3_eco.hash: $(TOP)/6_3_buffer.odb
 
@@ -197,57 +194,6 @@ build/%/6_final.gds: build/%/6_final.hash
 	@grep -E "^(slack|tns)" $(@D)/6_report_SS.log $(@D)/6_report_FF.log
 
 $(TOP)/6_final.hash: $(SLICE)/6_final.gds
-
-# METAL ECO
-# Release 1.3 changes the register port on release 1.2's routed top (6_final) with spare cells and metal below M6
-# (eco/register_port.patch). Each net that the change leaves is held while the change is routed in a scratch
-# design, whose routed nets are then spliced into the patched one. Sign-off proves the patch against the new RTL's
-# netlist, which reads rtl/ as it stands.
-ECO := $(TOP)/eco
-ECO_HELD_MASKS := V5,M6,V6,M7,V7,M8,V8,M9,V9
-
-$(ECO)/1_synth.hash: $(RTL) flow/lib/synth.tcl $(KIT) flow/bluster_vpu/setup.tcl FORCE
-	@mkdir -p $(@D)/reports
-	@flow/lib/stamp.sh $@ SYNTHESIS $(filter-out FORCE,$^)
-
-$(ECO)/1_synth.v: $(ECO)/1_synth.hash
-	BLOCK=bluster_vpu SYNTH_DIR=$(@D) $(YOSYS) -c flow/lib/synth.tcl > $(@D)/1_synth.log 2>&1 \
-	  || (tail -20 $(@D)/1_synth.log; exit 1)
-
-$(TOP_FINAL).hash: $(TOP)/6_final.odb $(SLICE)/6_final.gds eco/register_port.patch flow/lib/eco_patch.tcl \
-		flow/lib/eco_hold.py flow/lib/eco_route.tcl flow/lib/eco_splice.py flow/lib/eco_check.tcl flow/lib/eco_final.tcl \
-		scripts/mask_diff.py $(OPEN) \
-		flow/bluster_vpu/setup.tcl flow/bluster_vpu/eco.tcl FORCE
-	@flow/lib/stamp.sh $@ ECO $(filter-out FORCE,$^)
-
-$(TOP_FINAL).odb $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).gds ;
-
-$(TOP_FINAL).gds: $(TOP_FINAL).hash $(ECO)/1_synth.v
-	BLOCK=bluster_vpu PATCH=eco/register_port.patch $(OPENROAD) flow/lib/eco_patch.tcl > $(@D)/7_eco_patch.log 2>&1 \
-	  || { grep "^eco_patch" $(@D)/7_eco_patch.log; tail -5 $(@D)/7_eco_patch.log; exit 1; }
-	rm -f $(@D)/7_eco_markers.txt
-	BLOCK=bluster_vpu CHECK=base $(OPENROAD) flow/lib/eco_check.tcl > $(@D)/7_eco_check_base.log 2>&1 \
-	  || { tail -5 $(@D)/7_eco_check_base.log; exit 1; }
-	for round in 1 2 3 4 5; do \
-	  $(OPENROAD_PYTHON) flow/lib/eco_hold.py $(@D)/7_eco_netlist.odb $(@D)/7_eco_nets.txt $(@D)/7_eco_markers.txt \
-	    $(@D)/7_eco_scratch.def $(@D)/7_eco_routed_nets.txt > $(@D)/7_eco_hold_$$round.log 2>&1 \
-	    || { tail -5 $(@D)/7_eco_hold_$$round.log; exit 1; }; \
-	  BLOCK=bluster_vpu $(OPENROAD) flow/lib/eco_route.tcl > $(@D)/7_eco_route_$$round.log 2>&1 \
-	    || { tail -20 $(@D)/7_eco_route_$$round.log; exit 1; }; \
-	  $(PYTHON_EXE) flow/lib/eco_splice.py $(@D)/7_eco_netlist.def $(@D)/7_eco_routed.def $(@D)/7_eco_routed_nets.txt \
-	    $(TOP_FINAL).def || exit 1; \
-	  BLOCK=bluster_vpu CHECK=eco $(OPENROAD) flow/lib/eco_check.tcl > $(@D)/7_eco_check_$$round.log 2>&1 \
-	    || { tail -5 $(@D)/7_eco_check_$$round.log; exit 1; }; \
-	  grep "^eco_hold: [0-9]\|^eco_check: [0-9]" $(@D)/7_eco_hold_$$round.log $(@D)/7_eco_check_$$round.log; \
-	  grep -q "^eco_check: 0 new" $(@D)/7_eco_check_$$round.log && break; \
-	  test $$round -lt 5 || { echo "eco_check: markers left after 5 rounds"; exit 1; }; \
-	done
-	BLOCK=bluster_vpu $(OPENROAD) flow/lib/eco_final.tcl > $(@D)/7_eco_final.log 2>&1 \
-	  || { tail -20 $(@D)/7_eco_final.log; exit 1; }
-	$(PYTHON_EXE) scripts/mask_diff.py $(TOP)/6_final.gds $@ $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  $(ECO_HELD_MASKS) > $(@D)/7_eco_masks.log 2>&1 || { cat $(@D)/7_eco_masks.log; rm -f $@; exit 1; }
-	@grep -h "^eco_patch: [0-9]" $(@D)/7_eco_patch.log
-	@tail -1 $(@D)/7_eco_masks.log
 
 # SLICE VIEWS
 # Written from the routed slice with its extracted parasitics.
@@ -305,8 +251,8 @@ ci-flow-slice: $(SLICE)/4_place.odb
 	BLOCK=vpu_slice $(OPENROAD) scripts/check_floorplan.tcl
 	$(SIGNOFF) run signoff/vpu_slice.toml --early $(SLICE)/4_place.odb --out $(CI)/vpu_slice-early
 
-ci-early-top: $(ECO)/1_synth.v
-	$(SIGNOFF) run signoff/bluster_vpu.toml --early $(ECO)/1_synth.v --out $(CI)/bluster_vpu-early
+ci-early-top: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/bluster_vpu.toml --early $(TOP)/1_synth.v --out $(CI)/bluster_vpu-early
 
 bench:
 	$(SIGNOFF) run signoff/bluster_vpu.toml --only design,bench -j $(SIGNOFF_CORES) --out $(CI)/bluster_vpu-bench
@@ -333,7 +279,7 @@ runs/%_place.png: build/%/4_place.odb scripts/layout_boxes.tcl scripts/layout_pi
 	ODB=$< BOXES=build/$*/place.boxes $(OPENROAD) scripts/layout_boxes.tcl > build/$*/pictures.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/$*/place.boxes $@
 
-runs/%_final.png: build/%/7_eco.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+runs/%_final.png: build/%/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	ODB=$< BOXES=build/$*/final.boxes $(OPENROAD) scripts/layout_boxes.tcl > build/$*/pictures.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/$*/final.boxes $@
 
@@ -347,7 +293,7 @@ CHECK_THREADS ?= 4
 IVERILOG ?= iverilog -g2012
 STA ?= sta -no_init -exit -threads $(CHECK_THREADS)
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-STAGE_DBS := 4_place.odb 5_cts.odb 6_1_grt.odb 6_2_route.odb 6_final.odb 7_eco.odb
+STAGE_DBS := 4_place.odb 5_cts.odb 6_1_grt.odb 6_2_route.odb 6_final.odb
 SLICE_DB ?= $(or $(lastword $(wildcard $(addprefix $(SLICE)/,$(STAGE_DBS)))),$(SLICE)/4_place.odb)
 TOP_DB ?= $(or $(lastword $(wildcard $(addprefix $(TOP)/,$(STAGE_DBS)))),$(TOP)/4_place.odb)
 DB_vpu_slice = $(SLICE_DB)

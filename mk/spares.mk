@@ -1,7 +1,6 @@
 # SPARE CELLS
-# The tables of spare cells in doc/, with the distance from every register to the nearest unused spare of each kind.
-# The reach is held on each level's final database before any metal-only change. The top's table and the reach of
-# its unused spares come from the database after the change, where spares taken by it are expected to leave a gap.
+# The tables of spare cells in doc/, with the distance from every register to the nearest unused spare of each kind,
+# held on each level's final database.
 SPARE_REACH_vpu_slice := 20
 SPARE_REACH_bluster_vpu := 40
 
@@ -22,5 +21,4 @@ spares-vpu_slice:
 
 spares-bluster_vpu:
 	@mkdir -p $(CHECKS)/bluster_vpu
-	$(call SPARE_RUN,bluster_vpu,$(TOP)/6_final.odb,spares_base.log,REACH=$(SPARE_REACH_bluster_vpu))
-	$(call SPARE_RUN,bluster_vpu,$(TOP_FINAL).odb,spares.log,OUTPUT=doc/spares_bluster_vpu_table.rst)
+	$(call SPARE_RUN,bluster_vpu,$(TOP)/6_final.odb,spares.log,REACH=$(SPARE_REACH_bluster_vpu) OUTPUT=doc/spares_bluster_vpu_table.rst)

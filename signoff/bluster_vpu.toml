@@ -3,19 +3,9 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/bluster_vpu/eco/1_synth.v"
-odb = "build/bluster_vpu/7_eco.odb"
-gds = "build/bluster_vpu/7_eco.gds"
-
-# METAL ECO
-# Release 1.3 changes the register port on release 1.2's routed top with spare cells and metal below M6
-# (eco/register_port.patch). files.synth is the new RTL's netlist, so that equiv proves the patch.
-[frozen]
-start = "build/bluster_vpu/6_final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_17_sdfhx1_11"]
-reason = "spare_17_sdfhx1_11 holds ERROR bit 3, which is on clk_ctrl: its clock pin moves from a leaf of the core clock's register tree to the clk_ctrl leaf of the read data registers beside it"
+synth = "build/bluster_vpu/1_synth.v"
+odb = "build/bluster_vpu/6_final.odb"
+gds = "build/bluster_vpu/6_final.gds"
 
 # MACROS
 [[macro]]

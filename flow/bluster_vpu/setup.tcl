@@ -78,6 +78,17 @@ if {[info exists corners]} {
 # buffers' pins, left the router at 3,600 markers there after three passes. From the clock tree database at FF,
 # hold repair needed 3,590 BUFx2 or 1,748 HB4xp67.
 set hold_cells {HB*_ASAP7_75t_R}
+# In a build of release 1.4 the FF pass put 263 ps of hold buffers (two HB4xp67 and a BUFx2) on the output of a
+# command queue register, ahead of its fanout to the queue macro's write data, and its 22 setup paths to the
+# response and DMA registers ended at -23.2 ps after the setup pass. Register outputs within this slack of setup
+# at SS are held while func hold is repaired, so that the buffers go on the branches that need them. At 100 ps the
+# same register was not held: the two HB4xp67 alone add 224 ps, so its paths were still more than 100 ps from setup
+# before the pass, and they ended at -22.8 ps. The slack covers a chain of that length. Held so, the pass put its
+# buffers on the next nets of the same path, ahead of a net that the macro's wdata_in[4] shares with those setup
+# paths (+8.7 ps after the setup pass). The setup-critical nets in the fan-in of memory inputs are held too, and a
+# memory input that misses hold on such a net gets a buffer of its own first.
+set hold_protect_slack 300   ;# ps
+set memory_split_cell BUFx2_ASAP7_75t_R
 set route_adjustments {M2-M7 0.25}
 # From the clock tree on, the SDC is read again once the parasitics are in, so that its port delays take the
 # reference register that sign-off takes (flow/lib/repair.tcl, PORT BUDGETS).

@@ -11,7 +11,10 @@ set design [ord::get_db_block]
 
 # PARASITICS
 # Extracted in a session of its own, since extraction reorders the wires of the database that is to be written.
-exec env ECO_SOURCE=6_2_route openroad -no_init -no_splash -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+# A retry in the same make recipe reads the first try's file.
+if {![info exists ::env(ECO_SPEF_READY)]} {
+  exec env ECO_SOURCE=6_2_route openroad -no_init -no_splash -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+}
 read_spef $build_dir/6_2_route.spef
 
 # PINS NEAR THE SLEW LIMIT
@@ -151,20 +154,31 @@ global_route -end_incremental
 
 # The incremental route can find a pin of a net that it did not touch without an access point (DRT-1231): in the
 # first full run of release 1.2, u_spine.rot_b_pipe[1][4]_reg/SE, 40 um from every new buffer. A second route in
-# the same session then left 49 markers. The pins go to a file instead, the stage stops, and make runs it once
-# more in a new session, in which those nets lose their wires too ahead of the route.
+# the same session then left 49 markers. The pins are added to a file instead, the stage stops, and make runs it
+# again in a new session, in which those nets lose their wires too ahead of the route. In a build of release 1.4
+# the second try stopped at another pin (opd_out[63]_reg/SI after u_spine.g_wr_out[1].write[32]_reg/SI), so make
+# tries while each stop names a new pin.
 set log $build_dir/reports/eco_buffer_route.log
 if {[catch {tee -file $log [list detailed_route -verbose 1 -output_drc $build_dir/reports/eco_buffer_drc.rpt]} message]} {
   set channel [open $log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  if {$message eq "DRT-1231" && [llength $pins] > 0 && ![info exists ::env(ECO_REROUTE)]} {
-    set channel [open $build_dir/reports/eco_buffer_access.txt w]
-    foreach {line pin} $pins {
-      puts $channel $pin
-    }
+  set access $build_dir/reports/eco_buffer_access.txt
+  set known {}
+  if {[file exists $access]} {
+    set channel [open $access]
+    set known [split [string trim [read $channel]] \n]
     close $channel
   }
+  set channel [open $access a]
+  foreach {line pin} $pins {
+    if {$message eq "DRT-1231" && $pin ni $known} {
+      puts $channel $pin
+      lappend known $pin
+      puts "eco_buffer: $pin has no access point"
+    }
+  }
+  close $channel
   error "eco_buffer: detailed_route stopped: $message"
 }
 set channel [open $build_dir/reports/eco_buffer_drc.rpt]

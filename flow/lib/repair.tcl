@@ -36,6 +36,19 @@ if {[info exists port_reference_with_parasitics]} {
   estimate_parasitics -global_routing
 }
 report_slack
+# FUNC HOLD PAST SETUP-CRITICAL REGISTERS
+# The resizer puts a hold buffer at the first driver of the path that it may change, and it judges setup at the
+# session's corner alone. The nets of register outputs near setup at SS (flow/lib/setup_critical.tcl) are held in
+# a first call. A second call, with nothing held, repairs what the first one could not reach.
+if {$mode eq "func" && [info exists ::env(SETUP_CRITICAL)]} {
+  set channel [open $::env(SETUP_CRITICAL)]
+  set critical [get_nets [split [string trim [read $channel]] \n]]
+  close $channel
+  puts "repair: [llength $critical] nets held for the first hold call"
+  set_dont_touch $critical
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  unset_dont_touch $critical
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 # The last pass repairs slew again ahead of setup. In the fourth pass the earlier passes had left three pins over
 # their limit at SS, up to 362 ps on a scan input's 180 um wire from its port buffer.

@@ -1571,6 +1571,80 @@
       expect_write(REG_ERROR, 32'h3, 4'hF, OKAY);
   endtask
 
+  // Link reset delay cycles after a DMA_IN is taken, while its R beats flow at read latency 0 and a MUL group
+  // issues in every cycle. Its rows then wait for write slots, and a row granted before the reset is written up to
+  // a dozen cycles after it. The next DMA_IN already waits in the command register, so it starts at the edge at
+  // which the ended one completes. Under the stream a row is granted every 17 cycles, so the run sweeps delay
+  // over 20 consecutive cycles.
+  task automatic dma_in_under_stream_link_reset(int delay);
+    int        units = 40;
+    int        spm = 'h1000;
+    int        next_units = 4;
+    int        next_spm = 'h1800;
+    string     name = $sformatf("DMA_IN of %0d units under a MUL stream, link reset %0d cycles after it is taken",
+                                units, delay);
+    bit [31:0] address = fresh_l2(16 * units);
+    bit [31:0] next_address = fresh_l2(16 * next_units);
+    bit [7:0]  old_bytes [];
+    bit [7:0]  new_bytes [];
+    bit [7:0]  next_old [];
+    bit [7:0]  next_new [];
+    longint    index;
+    int        least;
+    int        most;
+    bit        ended;
+    bit        answered_all;
+
+    spm_image(spm, 16 * units, old_bytes);
+    l2_image(address, 16 * units, new_bytes);
+    spm_image(next_spm, 16 * next_units, next_old);
+    l2_image(next_address, 16 * next_units, next_new);
+
+    // Deterministic L2 timing
+    answered.delete();
+    index = sent;
+    l2.read_latency = 0;
+    l2.latency_spread = 0;
+    marked_transfer_cycle = -1;
+    send_dma(OP_DMA_IN, spm, units, address, 1'b1);
+    send_dma(OP_DMA_IN, next_spm, next_units, next_address, 1'b1);
+    send_vector(OP_MUL, W8, 'h0000, 'h0600, 'h0600, 32 * (delay + 8));
+    send_wait(1'b1);
+    while (marked_transfer_cycle < 0 || cycle < marked_transfer_cycle + delay)
+      @(posedge clk);
+    settle();
+
+    l2.owed_after_edge(least, most);
+    if (least == 0)
+      fail($sformatf("%s: no transfer owed at the link reset, so the case was not tested", name));
+    foreach (owed[position])
+      if (owed[position].index == index)
+        owed[position].either_error = 1'b1;
+    for (int offset = 0; offset < 16 * units; offset++)
+      model.spm_unknown[model.wrap(spm + offset)] = 1'b1;
+    link_reset(1);
+    await_responses(name, 3000, answered_all);
+    l2.read_latency = 2;
+    l2.latency_spread = 4;
+    if (!answered_all) begin
+      recover();
+      return;
+    end
+
+    if (!answered_error(index, ended))
+      fail($sformatf("%s: no response of the command", name));
+    else if (!ended)
+      fail($sformatf("%s: answered without the error bit, with %0d transfers in flight at the link reset", name,
+                     least));
+    else
+      $display("link reset in %s: ended with the error bit", name);
+    model.error_bits[0] = 1'b1;
+    forget_dma_figures();
+    check_spm_range(name, spm, old_bytes, new_bytes, 1'b1);
+    check_spm_range({name, ", next DMA_IN"}, next_spm, next_old, next_new, 1'b0);
+    compare_l2();
+  endtask
+
   task automatic run_link_reset();
     int core_delays [11] = '{1, 2, 3, 4, 5, 6, 8, 12, 17, 24, 32};
     int alone_delays [3] = '{2, 5, 32};
@@ -1625,5 +1699,11 @@
     // Nothing in flight
     dma_across_link_reset(OP_DMA_IN, 16, R_DONE, 16, 2);
     dma_across_link_reset(OP_DMA_IN, 12, R_DONE, 12, 4, 20);
+
+    // Rows waiting for write slots
+    for (int delay = 24; delay < 44; delay++)
+      dma_in_under_stream_link_reset(delay);
+    expect_idle_registers();
+    expect_write(REG_ERROR, 32'h3, 4'hF, OKAY);
     check_spm();
   endtask

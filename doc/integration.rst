@@ -8,30 +8,28 @@ the SoC needs to place and connect one copy. The ports, registers and reset beha
 *Bluster-VPU interface*, and the crossings between the slices and the spine inside the block are described in
 *Bus plan*.
 
-Both levels are signed off in ``release_1_3_clean``, a ``make -j 2 signoff`` of release 1.3 from a clean
-checkout of commit c8f7143, by a whole sign-off run of each (``runs/release_1_3.rst``). The figures below come
-from that build unless another run is named. Releases 1.0 (``release_run``, 6394e26), 1.1 (``release_1_1_clean``,
-1e2c2ab) and 1.2 (``release_1_2_clean``, bad9ffa) have the same outline, pins and grid. Release 1.3 changes the
-register port only (*Release 1.3*, below).
+Both levels are signed off in ``release_1_4``, the working build of release 1.4 at commit 72f1962, by a whole
+sign-off run of each (``runs/release_1_4.rst``). The figures below come from that build unless another run is
+named. Releases 1.0 to 1.3 (``release_run``, ``release_1_1_clean``, ``release_1_2_clean`` and
+``release_1_3_clean``) have the same outline, pins and grid.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a metal-only change of release 1.2's top. Software sees three differences on the AXI4-Lite port:
+Release 1.4 mends the AXI4 link reset (*Bluster-VPU interface*, AXI4 link reset). On the ports:
 
-- A write to a read-only register (ID, CONFIG, STATUS, DONE_COUNT) gets SLVERR, where release 1.2 answered OKAY.
-  It still changes nothing.
-- ERROR bit 3 is set by every write that gets SLVERR, read-only or unmapped, and is cleared by writing 1 to it and
-  by ``ctrl_rst_n``. Bits 2:0 are unchanged.
-- CONFIG[31:24] reads the revision, 0x01. Release 1.2 reads 0x00, so a driver can tell the two apart before it
-  relies on ERROR bit 3.
+- While ``m_axi_rst_n`` holds the link in reset, the DMA engine hands nothing to the AXI4 manager. A DMA command
+  taken then waits, and completes once the link is out of reset.
+- A link reset during a DMA command with a burst in flight ends that command. It answers with the error bit and
+  sets ERROR bit 0 (``DMA_IN``) or 1 (``DMA_OUT``), and each byte that it was to write holds its old value or its
+  new one. Later DMA commands run normally.
+- ``m_axi_araddr[3:0]``, ``m_axi_awaddr[3:0]``, ``m_axi_arlen[7:4]`` and ``m_axi_awlen[7:4]`` are 0 from reset on.
 
-The change is built from 24 spare cells of the top and routed on M1 to M5 with V1 to V4. M6 to M9 and V5 to V9,
-and every base layer, are release 1.2's, and the slice is unchanged. Of the hand-off files, those of the top
-changed: the GDS, the netlist, the parasitics at each corner and the Liberty views at each corner (the register
-port's arcs and the cell area). The top's LEF has the same pins and shapes, with the supply pins listed first.
-The slice's views, the SDC files and the budgets are unchanged; the slice's parasitics differ in their date line
-only.
+The top is laid out again from its RTL, release 1.3's register port included, with the same outline, pins, grid
+and floorplan. The slice is release 1.3's. Of the hand-off files, the top's GDS, netlist, parasitics and Liberty
+views change. The top's LEF has release 1.3's pins and shapes, with the supply pins listed last. The slice's
+views, the SDC files and the budgets are unchanged, but for the date line of the slice's parasitics. None of the
+top's spare cells is used.
 
 Outline and notch
 -----------------
@@ -71,8 +69,8 @@ Pins
 
 Every signal pin is a single rectangle drawn inward from the outline, 0.024 um wide and 0.256 um long, on M4
 for pins on a vertical edge and M5 for pins on a horizontal edge. There are 639 signal pins and no pin on the
-north or east edges. The tables below are generated from the routed top of ``release_1_3_clean`` by
-``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/7_eco.odb OUTPUT=doc/pin_map_table.rst openroad -exit
+north or east edges. The tables below are generated from the routed top of ``release_1_4`` by
+``scripts/pin_map.tcl`` (``DATABASE=build/bluster_vpu/6_final.odb OUTPUT=doc/pin_map_table.rst openroad -exit
 scripts/pin_map.tcl``). The last one gives the supply straps that the bumps land on.
 
 .. include:: pin_map_table.rst
@@ -126,7 +124,7 @@ Some outputs are constant by design and some inputs are never read. The inputs m
      - 32-bit registers
 
 These are the entries of the top's sign-off allow list, with which the structure check passed in
-``release_1_3_clean``.
+``release_1_4``.
 
 Power and bumps
 ---------------
@@ -140,8 +138,8 @@ The drop analysis assumes flip-chip bumps with 16 um pads at 50 um a rail, VDD a
 22 um apart and in the same rows. A pad stands only where it lies wholly on the die over a strap of its own rail,
 and none stands over the notch. The sources are written by ``scripts/bump_sources.tcl`` from the routed top into the
 ``[power]`` table of the top's sign-off configuration (20 VDD and 18 VSS pads, 355 and 324 source points, runs
-``top_third_pass``, ``top_fourth_pass``, ``top_slew_eco``, ``release_run``, ``release_1_1`` and
-``release_1_3_clean``): points every 3 um along each of the three straps of the rail under a pad.
+``top_third_pass``, ``top_fourth_pass``, ``top_slew_eco``, ``release_run``, ``release_1_1``,
+``release_1_3_clean`` and ``release_1_4``): points every 3 um along each of the three straps of the rail under a pad.
 
 .. list-table::
    :header-rows: 1
@@ -182,16 +180,16 @@ The 3% static drop of the specification is shared as 2.5% for the top and 0.5% i
      - Run
    * - Static drop, top
      - 2.28% (VDD, at S3's supply pins), 2.30% (VSS, at S2's), against 2.5%
-     - ``release_1_3_clean``
+     - ``release_1_4``
    * - Static drop, slice
      - 0.25% (VDD), 0.17% (VSS), against 0.5%
-     - ``release_1_3_clean``
+     - ``release_1_4``
    * - Both levels
      - 2.54%, against 3%
-     - ``make measure-targets`` in ``release_1_3_clean``
+     - ``make measure-targets`` in ``release_1_4``
    * - Power on the workload
      - 221.2 mW for the engine at TT, 44.30 mW of it in each slice
-     - ``release_1_3_clean``
+     - ``release_1_4``
 
 Clocks
 ------
@@ -236,10 +234,9 @@ is timed as a ``clk`` input with 550 ps of input delay.
 
 Port delays in the constraints count from the mean arrival of each clock at the block's registers, not from the
 ``clk`` pin. The Liberty view of the block carries the insertion delay. The flow moves the control clock gate so
-that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 37.2 ps of skew at
-the port registers in func at SS, against 50 ps, 4.0 ps on ``clk_ctrl``, against 100 ps, and 35.1 ps of clock
-slew at TT, against 60 ps (``release_1_3_clean``, as in ``release_1_2_clean``; 37.0, 1.8 and 24.3 ps in
-``release_1_1_clean``).
+that the ``clk_ctrl`` registers are clocked near the mean arrival of ``clk``. Sign-off measured 20.7 ps of skew at
+the port registers in func at SS, against 50 ps, 2.9 ps on ``clk_ctrl``, against 100 ps, and 31.7 ps of clock
+slew at TT, against 60 ps (``release_1_4``; 37.2, 4.0 and 35.1 ps in ``release_1_3_clean``).
 
 In shift mode ``clk`` runs at 100 MHz. The clock gate is open while ``scan_en`` is 1, so the control registers
 shift on ``clk`` whatever ``ctrl_clk_en`` does, and no ``clk_ctrl`` is defined.
@@ -297,29 +294,27 @@ with ``scan_mode`` falling first, whatever those registers hold after shifting i
      - Flops a chain
    * - 0 to 4
      - top
-     - 755
+     - 756
    * - 5
      - top
-     - 754
+     - 752
    * - 6 + 4k to 9 + 4k (k = 0 to 3)
      - slice k
      - 212
 
-The chains hold 7,921 flops in all, the spare flops among them (*Spare cells*, below). Each scan flop has only an
-inverting output, so a chain of odd length (0 to 4) gives at ``scan_out`` the inverse of the bit shifted in, and
-a chain of even length (5 and every slice chain) the bit itself. Every chain was shifted intact through the final
-netlists by ``make scan-shift`` in the own checks of release 1.3 (``runs/release_1_3.rst``). ERROR bit 3 is a spare
-flop on ``clk_ctrl`` and keeps its place in its chain.
+The chains hold 7,924 flops in all, the spare flops among them (*Spare cells*, below). Each scan flop has only an
+inverting output, so a chain of odd length would give at ``scan_out`` the inverse of the bit shifted in. Every
+chain has an even length and gives the bit itself. Every chain was shifted intact through the final netlists by
+``make scan-shift`` in the own checks of ``release_1_4``.
 
 Spare cells
 -----------
 
 Both levels hold groups of spare cells for a metal-only change (*Spare cells*, ``doc/spares.rst``): 22 groups
-in the slice and 27 at the top, each of two inverters, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2``,
-``AO22``, ``BUFx2``, ``BUFx4``, a scan flop and a high and a low tie cell. In release 1.2 every register lay within
-16.2 um of a spare of each kind in the slice and within 37.8 um at the top. Release 1.3 used 24 of the top's spares
-in groups 0, 1 and 17, beside the register unit, and the farthest register from an unused spare of each kind is
-now 68.6 um away (``u_regs.aw_word_q[3]_reg``, from a ``NOR2x1``).
+in the slice and 28 at the top, each of two inverters, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2``,
+``AO22``, ``BUFx2``, ``BUFx4``, a scan flop and a high and a low tie cell. None is used. Every register lies within
+16.2 um of a spare of each kind in the slice and within 35.3 um at the top (``iss_ctl[110]_reg``, from a
+``TIEHIx1``).
 Their instances and places are listed in ``doc/spares_vpu_slice_table.rst`` and
 ``doc/spares_bluster_vpu_table.rst``, and ``scripts/spare_nearest.tcl`` lists the nearest spares of each kind to
 an instance or a point of a level's final database.
@@ -333,7 +328,8 @@ A metal-only change on a level's ``6_final.odb`` goes as follows:
 - A spare flop keeps its ``SE`` and ``SI``, and stays on its chain. It is on the ungated clock; a state bit of
   another clock (as ERROR bit 3 on ``clk_ctrl``) moves its ``CLK`` to a leaf of that clock and may need spare
   buffers on its chain for hold. ``SDFH`` has only ``QN``, so a true output takes a spare inverter.
-- Route the touched nets with every other net held, as ``make eco-top`` does (``flow/lib/eco_hold.py``): an
+- Route the touched nets with every other net held, as release 1.3's change was routed (``make eco-top`` and
+  ``flow/lib/eco_hold.py`` at c8f7143): an
   incremental ``detailed_route`` on the routed database also moves neighbours and clock trunks. Then extraction,
   a new GDS, and the level's sign-off with ``[frozen]`` on the base's final database.
 
@@ -455,17 +451,17 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - Limit
      - Run
    * - Top hold at FF
-     - +6.5 ps from ``u_dma.pack_low_q[98]_reg`` to ``dma_rdata[128]_reg``, the smallest margin of either level
+     - +6.0 ps from ``u_dma.pack_low_q[80]_reg`` to ``spare_19_sdfhx1_11/SI``, the smallest margin of either level
      - 0 ps
-     - ``release_1_3_clean``
-   * - Port-register skew, top
-     - 37.2 ps (clk, func, SS)
-     - 50 ps
-     - ``release_1_3_clean``
+     - ``release_1_4``
+   * - Worst data slew, top
+     - 316.3 ps at SS on ``place3023/Y``
+     - 320 ps
+     - ``release_1_4``
    * - Clock slew, top
-     - 35.1 ps at TT, on ``spare_6_sdfhx1_11``, 21 um from its nearest register
+     - 31.7 ps at TT, on ``spare_6_sdfhx1_11``
      - 60 ps
-     - ``release_1_3_clean``
+     - ``release_1_4``
    * - Clock slew at the slice's bank clock pins
      - about 48 ps at TT, read outside the flow; sign-off's slew check does not count macro pins
      - 60 ps at register pins
@@ -474,16 +470,11 @@ Each row names the run that gave the figure. A row is replaced when a later run 
      - top 1 of 30, slice 4, each with no port stimulus that can show it (README)
      - every mutant caught
      - sign-off ``mutants``
-   * - Cells added by release 1.3, as ``[frozen]`` counts them
-     - 3: the TIEHI spares of groups 0, 1 and 17, which had no pin in the base's netlist; instances, masters and
-       places are the base's
-     - no cell added
-     - ``release_1_3_clean``
-   * - Reach of the top's unused spares
-     - 68.6 um (``u_regs.aw_word_q[3]_reg``, ``NOR2x1``), since the register unit's groups gave up their gates
-     - 40 um, held on release 1.2's database
-     - ``make spares`` in ``release_1_3_clean``
+   * - Release 1.4's build
+     - the working build; no clean run and no ``--release`` run was made
+     - a clean run per release
+     - ``release_1_4``
 
-Both levels are signed off by whole runs in ``release_1_3_clean``: the top with setup +27.9 ps at SS and hold
-+12.0 ps at SS and +6.5 ps at FF, the slice with setup +17.7 ps at SS and hold +24.0 ps at SS and +10.3 ps at FF.
+Both levels are signed off by whole runs in ``release_1_4``: the top with setup +25.6 ps at SS and hold
++8.9 ps at SS and +6.0 ps at FF, the slice with setup +17.7 ps at SS and hold +24.0 ps at SS and +10.3 ps at FF.
 Flat timing met at every crossing and port in both modes at SS and FF in the own checks of the same build.

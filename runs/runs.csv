@@ -155,3 +155,13 @@ release_1_3_clean,vpu_slice,signoff (PASS: 29 passed; record compared; clean che
 release_1_3_clean,bluster_vpu,signoff (PASS: 31 passed; frozen and record compared; make -j 2 signoff rc=0),27.9,,6.5,,0,
 release_1_3_clean,vpu_slice,signoff --release (PASS: 29 passed),17.7,,10.3,,0,
 release_1_3_clean,bluster_vpu,signoff --release (PASS: 31 passed; frozen and record compared; next session on the same build),27.9,,6.5,,0,
+release_1_4,bluster_vpu,global route repair on the RTL of 56b441c with nothing held (stopped),-23.1,,,0,,
+release_1_4,bluster_vpu,global route repair with register outputs within 100 ps held,-22.7,-185.8,11.9,0,,
+release_1_4,bluster_vpu,ECO buffer stage of that run (stopped twice at DRT-1231),,,,,,
+release_1_4,bluster_vpu,global route repair with register outputs within 300 ps held,8.7,0.0,1.5,0,,
+release_1_4,bluster_vpu,detailed route of that run (stopped for the next),,,,,0,
+release_1_4,bluster_vpu,global route repair with memory input cones held and 43 branches,24.2,0.0,1.0,0,,
+release_1_4,bluster_vpu,detailed route and ECO buffer stage (8 nets),,,,,0,
+release_1_4,bluster_vpu,ECO passes and final,25.6,0.0,6.0,,0,4192.9
+release_1_4,vpu_slice,signoff (PASS: 29 passed; record compared; slice of release 1.3),17.7,,10.3,,0,
+release_1_4,bluster_vpu,signoff --record (PASS: 29 passed; lock compared),25.6,,6.0,,0,4192.9

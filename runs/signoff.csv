@@ -3,19 +3,19 @@ bluster_vpu,bench_cycles,3912
 bluster_vpu,bench_dot_macs_per_cycle,32
 bluster_vpu,bench_mul_lanes,8
 bluster_vpu,bench_stream_bytes_per_cycle,32
-bluster_vpu,cell_area_um2,4181.53
+bluster_vpu,cell_area_um2,4192.87
 bluster_vpu,core_area_um2,53640.6
 bluster_vpu,die_area_um2,53640.6
 bluster_vpu,dot_rate_margin,0
 bluster_vpu,excepted_endpoints,0
 bluster_vpu,exceptions,3
-bluster_vpu,hold_slack_ns,0.006528
+bluster_vpu,hold_slack_ns,0.006035
 bluster_vpu,period_ns,1
-bluster_vpu,power_mw,221.219
-bluster_vpu,setup_slack_ns,0.027908
-bluster_vpu,synth_cells,29519
-bluster_vpu,timed_endpoints,26517
-bluster_vpu,wire_length_um,383720
+bluster_vpu,power_mw,221.188
+bluster_vpu,setup_slack_ns,0.025573
+bluster_vpu,synth_cells,29583
+bluster_vpu,timed_endpoints,26528
+bluster_vpu,wire_length_um,378994
 vpu_slice,bench_cycles,3912
 vpu_slice,bench_dot_macs_per_cycle,32
 vpu_slice,bench_mul_lanes,8
